@@ -1,0 +1,218 @@
+Deconvolution bunch-crossing tagger core
+========================================
+
+``dbt_core`` is the whole digital core of a 128-strip silicon-strip readout
+chip. It keeps the last 512 bunch crossings of raw samples of every strip, and
+on each level-1 accept it deconvolves the triggered crossing and its two
+neighbours, finds peak-mode hits and pile-up, codes clusters and sends them as
+one event over a 32-bit valid/ready link. The core clock ``clk_core`` runs at
+120.24 MHz, three cycles per 40.08 MHz crossing, and registers are reached over
+AHB-Lite on the periphery's asynchronous 40 MHz ``hclk``. The ports, registers
+and word formats are in the interface document (*Interface of the tagger
+core*), which this specification does not repeat.
+
+The core is one hardened partition, ``dbt_slice``, placed four times in a row
+(``u_slice0`` at the west with strips 0 to 31, up to ``u_slice3`` with strips
+96 to 127), and a band along the south edge with the shared logic.
+
+Data flow
+---------
+
+Slice
+~~~~~
+
+=====================  ==========================================================================
+unit                   function
+=====================  ==========================================================================
+``sample_capture``     registers the 256 sample bits once per crossing
+``write_delay``        two rows that hold each captured row for two more crossings before the write
+``latency_buffer``     four ``sram_sp_512x64``; SRAM l holds local strips 8l to 8l+7, all share one address
+``window_store``       WINDOWS windows of five rows, filled from the read data registers at the SRAM pins
+``deconv_lane``        LANES lanes, each forms one pedestal-subtracted d value per cycle
+``peak_detect``        above-threshold, hit and pile-up flags of every strip
+``cluster_finder``     codes runs of hit strips, with the neighbours' edge flags
+``cluster_fifo``       cluster words of up to three triggers, sent to the top under word credits
+``slice_regs``         pedestals, thresholds and a copy of the weights
+=====================  ==========================================================================
+
+Top
+~~~
+
+=====================  ==========================================================================
+unit                   function
+=====================  ==========================================================================
+``command_capture``    registers the fast commands at the south edge
+``crossing_counter``   phase counter, row pointer (captures since the core reset), crossing number
+``trigger_fifo``       eight accepts with their window row and flags
+``window_ctrl``        launches window reads, starts the lanes, holds the cluster credits
+``cluster_merge``      takes the four cluster streams in strip order and joins runs across slice edges
+``event_builder``      writes header, cluster words and trailer into the event buffer
+``event_buffer``       two ``sram_tp_512x32`` used as one 1024-word FIFO
+``link_tx``            frames the buffer onto the link through a two-entry skid buffer
+``ahb_slave``          AHB-Lite slave on ``hclk``
+``cfg_bridge``         carries register accesses between ``hclk`` and ``clk_core``
+``reset_sync``         reset synchronizers, slice reset distribution and the test-mode bypass
+``status_counters``    ACCEPTS, DROPPED and LOST
+=====================  ==========================================================================
+
+SRAMs, clock gates and synchronizers are reached only through the wrappers
+``sram_sp_512x64`` (RM_IHPSG13_1P_512x64_c2_bm_bist), ``sram_tp_512x32``
+(RM_IHPSG13_2P_512x32_c2_bm_bist), ``clock_gate`` (sg13g2_slgcp_1) and
+``sync_2ff``. The SRAMs' BIST inputs are tied inactive, their bit masks high,
+and A_DLY and B_DLY high as the datasheets ask.
+
+Sizing parameters
+~~~~~~~~~~~~~~~~~
+
+=============  =======  ========  ===========================================================
+parameter      value    range     meaning
+=============  =======  ========  ===========================================================
+``LANES``      4        3, 4, 6   deconvolution lanes per slice, N = 96 / LANES cycles per trigger
+``WINDOWS``    3        3         windows in the window store
+=============  =======  ========  ===========================================================
+
+LANES = 5 is not used, because 96/5 is not a whole number of cycles. The INFO
+register reports both values, so software and the testbench can read them.
+
+Command pipeline
+----------------
+
+The top sends every command of the latency buffer and the lanes to all four
+slices from one register set (``seq_*``), and each slice registers it at its
+pins. A command loaded into the top's register at edge T reaches the slice's
+input register at T+1 and acts on the SRAMs at T+2. All four slices therefore
+act in the same cycle by construction.
+
+The counter's phase is ``phase(e)`` and the buffer's slot is
+``slot(e) = phase(e-3)`` (interface document, *Fast commands and samples*).
+At edge T the top loads
+
+- a capture command when ``phase(T-1) = 2``, so the slice captures at edge
+  T+2 with ``slot = 2``;
+- a write command when ``phase(T-1) = 0``, with the row of crossing n, where
+  n+2 is the last capture before it;
+- a read command only when ``phase(T-1)`` is 1 or 2.
+
+In the slice, a capture loads ``sample_capture`` and shifts the delay line by
+one row. A write drives the SRAMs with the oldest delay-line row. A read's
+data is registered at the SRAM pins at T+3 and written into its window row at
+T+4.
+
+Window reads
+~~~~~~~~~~~~
+
+An accept sampled at edge a enters the trigger FIFO with its window row
+``(A - L - 3) mod 512`` and its flags. Its entry stays in the FIFO until the
+lanes start on its window, and a separate read pointer marks the oldest entry
+whose window has not been read. A read sequence is five read commands at the
+next five read-slot edges, oldest row first. A sequence for the oldest unread
+entry starts at edge T when
+
+- no other sequence is in progress at T;
+- a window is free at T (below);
+- for the entry of an accept sampled at a, T is at least a+1.
+
+A window is free from the edge at which its trigger's lanes started plus N.
+With the FIFO empty, at most one window is held (by the lanes), the read port
+is idle, and the first read reaches the SRAMs at a+3, or at a+4 when a+3 is a
+write slot. That is the five-cycle launch that the requirements fix.
+
+The cycle table below is for an accept at edge a, with L the latency, in
+steady phase. Edges are SRAM edges, as offsets from a.
+
+=============  ===========  ===================  =====================  ===========================
+``phase(a)``   first read   five reads           row K-3 overwritten    slack at L = 509, 510
+=============  ===========  ===================  =====================  ===========================
+0              a+4          +4 +5 +7 +8 +10      a + 1536 - 3L          4, 1 edges
+1              a+3          +3 +4 +6 +7 +9       a + 1535 - 3L          4, 1 edges
+2              a+3          +3 +5 +6 +8 +9       a + 1534 - 3L          3, 0 edges
+=============  ===========  ===================  =====================  ===========================
+
+Row K-3 shares its address with crossing K+509, which is written at the first
+write slot after capture K+511. The slack is the number of edges by which the
+first read may be held back and still come before that write. The newest row
+K+1 is written 3L-2 or more edges before the fifth read, so every L from 1
+works. The largest latency is therefore 510 crossings (12.72 us), and
+LATENCY accepts 1 to 510. Without the two delay-line rows the largest latency
+would be 508.
+
+The top decides ``overwritten`` by comparing, at every write command, the
+written row with the window row of every entry whose window has not been
+read. A match sets that entry's sticky flag. The flag is read at the first
+read command, so a trigger that waits any length of time is caught, and so is
+a long stall on the link. ``unfilled`` is set at the accept when ``A < L + 3``,
+where A counts captures since the core reset (the count saturates at 1023).
+
+Lanes
+~~~~~
+
+The lanes of all four slices start together on one window, at an edge T_s
+when the window's fifth read command came at least three edges before, the
+previous start was at least N edges before, and a cluster credit is free. The
+FIFO entry is then removed. Each lane works on its own range of the 96 work
+items of a slice, one item per cycle: lane l does items ``l N`` to
+``l N + N - 1``, and item i is strip ``i div 3`` at crossing ``K - 1 + i mod 3``.
+For LANES = 4 every lane stays on the eight strips of its own SRAM. For 3 and
+6 lanes one strip's three items can fall to two lanes, and ``peak_detect``
+joins them.
+
+Waiting triggers and losses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A trigger's rows are safe once read, so a trigger is lost only when it waits
+for a window longer than its slack. It waits when WINDOWS other triggers hold
+windows: triggers read but not yet started, plus the one in the lanes. The
+reference model applies these rules cycle by cycle to any accept sequence, so
+it gives the exact wait of every trigger.
+
+A burst of three accepts at the minimum spacing of nine cycles never waits,
+so it is lossless at every latency. A fourth accept 27 cycles after the first
+finds three windows held and waits about six cycles, so it is lost above
+about 508 crossings. A sustained rate above one accept per N cycles fills
+the FIFO and then drops accepts whatever the latency.
+
+With two windows, a third accept nine cycles after the second waited about
+15 cycles and was lost above about 505 crossings. The third window removes
+that case.
+
+Cluster path
+~~~~~~~~~~~~
+
+Each slice puts the cluster words of a trigger into its cluster FIFO, with an
+end flag on the last word (a trigger without clusters gives one word marked
+empty). The cluster finder codes one cluster per cycle, so even 16 clusters
+fit in the 16 cycles of a trigger at LANES = 6. The FIFO holds three
+worst-case triggers (48 words). ``window_ctrl`` holds three trigger credits,
+takes one at each lane start and gets it back when the merge has read the
+last words of all four slices for that trigger, so the FIFO can never overflow whatever the
+link does.
+
+A slice sends a word only while it holds a word credit. The top returns one
+credit for each word that the merge takes from that slice's four-word input
+buffer. With a register at both ends of the port, a ready signal would reach
+the slice one cycle late, and a word would be lost or repeated at each switch
+between slice streams.
+
+The slices exchange the above and hit flags of their outermost strips, from a
+register next to the sending pin to a register next to the receiving pin,
+with no logic between. The end slices' outer inputs are tied to 0 at the top.
+A cluster that ends at strip 31 while the east neighbour's strip 0 is hit is
+marked as open to the east, and the merge joins it with the first cluster of
+the next slice, which is open to the west by the same rule. ``halo`` flags at
+a slice edge come from the neighbour's above flag.
+
+Slice cluster word (17 bits)
+
+=======  ======================================================================
+bits     field
+=======  ======================================================================
+16       last word of the trigger
+15       empty: the trigger has no cluster in this slice (only with bit 16, bits 14:0 are 0)
+14:10    first local strip
+9:5      last local strip
+4        pile-up
+3        open to the west (first strip 0 and the west neighbour's strip 31 hit)
+2        open to the east (last strip 31 and the east neighbour's strip 0 hit)
+1        halo west
+0        halo east
+=======  ======================================================================
