@@ -135,8 +135,10 @@ first. The event reports the crossing number at the accept (see below).
 that edge. The crossing number then counts up by one at every edge with
 ``slot(e) = 2`` (the capture edges) and wraps from 4095 to 0. An accept
 sampled at the same edge as ``fc_counter_reset`` carries crossing number 0.
-The counter reset never moves the latency buffer, whose row pointer counts
-captures since the core reset and is cleared by nothing else.
+An accept carries the crossing number as it stands at its own edge, so a
+capture at that same edge is already counted. The counter reset never moves
+the latency buffer, whose row pointer counts captures since the core reset and
+is cleared by nothing else.
 
 Accepts should be at least three crossings (nine cycles) apart. Closer accepts
 are still taken in order, but the throughput and loss figures below assume the
@@ -226,9 +228,9 @@ address            name    access  reset      fields
 =================  ======  ======  =========  ====================================================
 0x0000             LATENCY  RW     256        [8:0] trigger latency L in crossings, 1 to 510
 0x0004             WEIGHTS  RW     0          [5:0] w1, [13:8] w2, [21:16] w3, signed
-0x0008             ACCEPTS  RO     0          [15:0] accepts sampled since the core reset, wrapping
+0x0008             ACCEPTS  RO     0          [15:0] accepts sampled since the core reset, dropped ones included, wrapping
 0x000C             DROPPED  RO     0          [15:0] accepts dropped at a full trigger FIFO, wrapping
-0x0010             LOST     RO     0          [15:0] events sent with ``overwritten`` or ``unfilled``, wrapping
+0x0010             LOST     RO     0          [15:0] event headers written with ``overwritten`` or ``unfilled``, wrapping
 0x0014             INFO     RO     fixed      [3:0] LANES, [7:4] WINDOWS of the build
 0x1000 + 4j        PEDESTAL RW     0          [7:0] pedestal of strip j, j = 0 to 127
 0x2000 + 4j        THRESHOLD RW    0          [11:0] threshold of strip j, j = 0 to 127
@@ -239,7 +241,7 @@ An access gets the two-cycle ERROR response, and changes nothing, when
 - ``ahb_hsize`` is not 3'b010 (word), or ``ahb_haddr[1:0]`` is not 0;
 - the address is not in the table;
 - it writes a read-only register;
-- it writes LATENCY with a value outside 1 to 510;
+- it writes LATENCY with bits 8:0 outside 1 to 510 (higher bits are ignored);
 - the core is in reset, or has not been seen out of reset by the AHB side (see
   Resets).
 
@@ -270,7 +272,10 @@ Requests that meet
 - An accept that finds the trigger FIFO full is dropped. It counts in DROPPED
   and in the ``dropped`` field of the next event.
 - An AHB access while the core is in reset, or before the AHB side has seen
-  the core leave reset, gets ERROR.
+  the core leave reset, gets ERROR, even if the core leaves reset before the
+  response.
+- A trigger flagged ``overwritten`` or ``unfilled`` still takes a window and a
+  lane pass like any other, so it delays later triggers in the same way.
 - ``hresetn`` asserted while an access is in flight: the access ends without
   a response (the bus is in reset). A write that the core side had already
   taken may be performed, so after an AHB reset a write in flight must be

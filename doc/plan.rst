@@ -171,6 +171,17 @@ finds three windows held and waits about six cycles, so it is lost above
 about 508 crossings. A sustained rate above one accept per N cycles fills
 the FIFO and then drops accepts whatever the latency.
 
+For random accepts at an average of 1 MHz with the minimum spacing, the
+model gives these losses per 1,000 accepts (10^6 accepts, five seeds, no accept
+dropped at a full FIFO):
+
+=========  ===================  ===================
+latency    three windows        two windows
+=========  ===================  ===================
+509        0.03 (0.024-0.048)   5.5 (5.4-5.8)
+510        0.07 (0.052-0.083)   8.3 (8.2-8.6)
+=========  ===================  ===================
+
 With two windows, a third accept nine cycles after the second waited about
 15 cycles and was lost above about 505 crossings. The third window removes
 that case.
