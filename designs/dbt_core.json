@@ -77,7 +77,9 @@
    "+test=clusters",
    "+test=regs",
    "+test=unfilled",
-   "+test=resets"
+   "+test=resets",
+   "+test=reset_directed",
+   "+test=ahb_protocol"
   ]
  },
  "macros": [

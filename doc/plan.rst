@@ -227,3 +227,90 @@ bits     field
 1        halo west
 0        halo east
 =======  ======================================================================
+
+Merge, event buffer and link
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each trigger the merge reads slice 0's words up to its last word, then
+slice 1's, slice 2's and slice 3's, and turns local strips into block strips
+(slice i adds 32 i). A cluster that is open to the east is held back and
+joined with the next one, which takes its ``last``, ``halo_east`` and an OR of
+the pile-up flags. A run across a whole slice is open at both ends and is
+joined twice. Once the last word of slice 3 has been read, the trigger's
+credit goes back to ``window_ctrl``.
+
+The event builder takes each trigger's header fields from a small queue that
+``window_ctrl`` fills at the lane start, writes the header, the merged cluster
+words (none for a trigger flagged ``overwritten`` or ``unfilled``, whose words
+are read and dropped) and the trailer into the event buffer, one word per
+cycle while the buffer has room. The buffer is the two two-port SRAMs used as
+one 1024-word FIFO, with even addresses in one macro and odd in the other. Each
+macro's read data is registered at its own pins before the word mux, because
+the two macros' outputs are 685 um apart and the read path has under 1 ns to
+spare at the slow corner. ``link_tx`` keeps two words in a skid buffer, so
+``link_ready``, which arrives 4.2 ns into the cycle, only loads a register.
+
+Throughput
+~~~~~~~~~~
+
+A slice takes one trigger every N = 96/LANES cycles (24 at LANES = 4) while
+events are small. An event of c clusters takes c+2 link cycles, so events of
+more than 22 clusters at one trigger per 24 cycles fill the event buffer and
+then the cluster FIFOs, and the credits hold the lanes back. Nothing is lost
+inside the core in that case, and accepts are dropped only at a full trigger
+FIFO.
+
+The testbench measures the rate over a saturated burst of small events as the
+mean spacing of the event headers on the link, from the second header on,
+because the first interval also holds the pipeline fill (the second header
+waits for the first event's trailer).
+
+Register bridge
+---------------
+
+The AHB side decodes the access and decides every ERROR itself. For an access
+that goes to the core it holds the address, write flag and data in registers
+and raises a request level. The core side sees the request through a
+``sync_2ff``, performs the access, and raises an acknowledge level with the
+read data held in a register. The AHB side sees the acknowledge through a
+``sync_2ff``, completes the transfer, drops the request, and waits for the
+acknowledge to fall before it takes the next one. The address, data and read
+data are held stable for the whole handshake, so they cross without
+synchronizers.
+
+A register access in the core takes a few core cycles. PEDESTAL and THRESHOLD
+go over the slice's ``cfg_`` port, whose read data comes back a fixed four
+cycles after the request. WEIGHTS is held at the top and copied into all four
+slices by one write.
+
+The core's reset state reaches the AHB side through one more ``sync_2ff``
+(the core-alive flag, cleared asynchronously by ``rst_core_n``). When it reads
+0, a new access gets ERROR at once, and an access waiting for its acknowledge
+ends with ERROR and drops its request. Five ``hclk`` periods of ``rst_core_n``
+cover the two synchronizer stages, the abort and a margin, so the core side
+never samples the old request after its reset ends.
+
+Clocks, resets and test
+-----------------------
+
+``clk_core`` enters at the south centre and reaches the four slice clock pins
+through a balanced H-tree in the band, from a root at the centre to two
+branch points between slices 0 and 1 and between slices 2 and 3 and on to the
+four slice pins. The top's own registers and SRAMs hang on a separate branch
+built from the same wire and buffers, balanced to the slices' register
+arrival, so that it tracks the tree across corners. ``hclk`` clocks only the
+AHB slave and its half of the bridge.
+
+The core reset reaches each slice from a distribution register of its own,
+cleared asynchronously by the raw ``rst_core_n`` and released by the core's
+synchronizer, so the slices are reset with the clock stopped and leave reset
+in the same cycle.
+
+Every flop is a scan flop, and chains never mix clocks. Each slice has four
+chains straight to block ports, the top has four ``clk_core`` chains and one
+``hclk`` chain. In shift mode (``scan_en`` and ``test_mode`` at 1) both clocks
+run at 40 ns and every clock gate is opened by its test enable. With
+``test_mode`` at 1 every asynchronous reset pin is driven from its reset port
+through a bypass mux placed after the last reset register, so no scan flop
+drives a reset while the chains shift. No chain ends on the first stage of a
+synchronizer.
