@@ -14,6 +14,7 @@
   "rtl/cluster_fifo.sv",
   "rtl/dbt_slice.sv",
   "rtl/sync_2ff.sv",
+  "rtl/reset_register.sv",
   "rtl/reset_sync.sv",
   "rtl/sram_tp_512x32.sv",
   "rtl/command_capture.sv",

@@ -31,6 +31,7 @@
   "top": "dbt_core_tb",
   "files": [
    "rtl/sync_2ff.sv",
+   "rtl/reset_register.sv",
    "rtl/reset_sync.sv",
    "rtl/sram_tp_512x32.sv",
    "rtl/command_capture.sv",

@@ -282,7 +282,9 @@ Requests that meet
   repeated. The core keeps running.
 - ``rst_core_n`` asserted while an access is in flight: the access ends with
   ERROR, and the write is not performed or is lost with the rest of the core
-  state.
+  state. If the core had already acknowledged the access, the acknowledge may
+  still reach the AHB side first, and the access then ends with OKAY (a read
+  returns the value read before the reset).
 
 Resets
 ------
