@@ -990,6 +990,95 @@ def alternate_strips(case, window, count=64, amplitude=100):
         case.add(window[3], 2 * index, amplitude)
 
 
+DENSE_EVENTS = 22
+DENSE_SPACING = 90
+SMALL_EVENTS = 16
+SMALL_SPACING = 36
+SLOW_LINK_PROBABILITY = 32
+SLOW_AFTER_LAST = 600
+PAIR_PERIOD = 150
+PAIRS = [
+    (True, {5: "hit", 6: "halo_after", 40: "hit"}),
+    (False, {29: "halo_after", 30: "hit", 31: "hit", 32: "pile_after", 33: "halo_before"}),
+    (True, {0: "hit", 1: "halo_before", 100: "hit", 101: "hit", 102: "halo_before"}),
+    (False, {31: "hit", 32: "hit", 33: "halo_after", 70: "hit"}),
+    (True, {}),
+    (False, {2: "hit", 3: "hit", 4: "halo_after", 127: "hit"}),
+    (True, {10: "pile_before", 11: "halo_after", 63: "hit", 64: "hit", 65: "halo_after"}),
+    (False, {28: "halo_before", 29: "hit", 30: "halo_after", 96: "halo_before", 97: "hit"}),
+]
+
+
+def small_joined_kinds(rng, slice3_empty):
+    """A few clusters, one of them across a slice edge, ending in slice 3 unless it is left empty."""
+    edge = rng.choice((32, 64) if slice3_empty else (32, 64, 96))
+    first = edge - rng.randint(1, 2)
+    last = edge + rng.randint(0, 1)
+    kinds = {strip: "hit" for strip in range(first, last + 1)}
+    kinds[first - 1] = rng.choice(("halo_after", "halo_before", "below"))
+    kinds[last + 1] = rng.choice(("halo_after", "halo_before", "below"))
+    for _ in range(rng.randint(1, 4)):
+        strip = rng.randint(0, 94 if slice3_empty else 127)
+        if all(other not in kinds for other in range(strip - 1, strip + 2)):
+            kinds[strip] = rng.choice(("hit", "pile_before"))
+    if not slice3_empty and not any(strip > 97 and KIND_FLAGS[kind][1] for strip, kind in kinds.items()):
+        strip = rng.randint(110, 126)
+        kinds[strip] = "hit"
+        kinds[strip + 1] = rng.choice(("halo_after", "halo_before"))
+    return kinds
+
+
+def dense_joined_kinds(rng, slice3_empty):
+    """Strip kinds of one dense event: a run across each slice edge, halos, and singles between."""
+    top = 96 if slice3_empty else STRIPS
+    kinds = {}
+
+    def hit_like(strip):
+        return KIND_FLAGS[kinds.get(strip, "below")][1]
+
+    def free(first, last):
+        return (all(strip not in kinds for strip in range(first, last + 1))
+                and not hit_like(first - 1) and not hit_like(last + 1))
+
+    def neighbour(strip, side):
+        if 0 <= strip < STRIPS and strip not in kinds:
+            roll = rng.random()
+            if roll < 0.45:
+                kinds[strip] = side
+            elif roll < 0.55:
+                kinds[strip] = "halo_before" if side == "halo_after" else "halo_after"
+            else:
+                kinds[strip] = "below"
+
+    if rng.random() < 0.3:
+        runs = [(30 - rng.randint(0, 2), 65 + rng.randint(0, 2))]
+    else:
+        runs = [(edge - rng.randint(1, 3), edge + rng.randint(0, 2)) for edge in (32, 64)]
+    if not slice3_empty:
+        runs.append((96 - rng.randint(1, 3), 96 + rng.randint(0, 2)))
+    for first, last in runs:
+        for strip in range(first, last + 1):
+            kinds[strip] = rng.choice(("hit", "hit", "hit", "pile_before", "pile_after"))
+        neighbour(first - 1, "halo_after")
+        neighbour(last + 1, "halo_before")
+    strip = 0
+    while strip < top:
+        width = rng.choice((1, 1, 1, 2))
+        last = min(strip + width - 1, top - 1)
+        if free(strip, last):
+            for member in range(strip, last + 1):
+                kinds[member] = rng.choice(("hit", "hit", "pile_before"))
+            neighbour(last + 1, rng.choice(("halo_before", "halo_after")))
+            strip = last + 2
+        else:
+            strip += 1
+    if slice3_empty:
+        for strip in range(96, STRIPS):
+            if rng.random() < 0.2 and strip not in kinds:
+                kinds[strip] = rng.choice(("halo_before", "halo_after"))
+    return kinds
+
+
 def case_stall():
     case = Case("stall", 15)
     latency = 200
@@ -1009,7 +1098,38 @@ def case_stall():
     case.link(release, LINK_READY)
     after = [case.accept(case.not_capture(release + 4000 + 300 * k)) for k in range(5)]
     case.sequence(after[-1] + 800, [("r", REG_DROPPED), ("r", REG_LOST)])
-    case.end = after[-1] + 1400
+
+    # Large events with runs across the slice edges fill the event buffer behind
+    # a stalled link. Small events follow while a slow random link drains it, so
+    # the merge is held back at every kind of token, event ends included.
+    dense_start = after[-1] + 1000
+    case.link(dense_start, LINK_STALL)
+    first_dense = case.with_phase(dense_start + 20, 0)
+    dense = [case.accept(first_dense + DENSE_SPACING * k) for k in range(DENSE_EVENTS)]
+    dense_kinds = [dense_joined_kinds(case.rng, index % 3 == 2) for index in range(len(dense))]
+    first_small = dense[-1] + 60
+    small = [case.accept(first_small + SMALL_SPACING * k) for k in range(SMALL_EVENTS)]
+    dense_kinds += [small_joined_kinds(case.rng, index % 4 == 3) for index in range(len(small))]
+    dense += small
+    slow_start = first_small + 30
+    case.link(slow_start, LINK_RANDOM, SLOW_LINK_PROBABILITY, 0x7A11)
+    drain_start = small[-1] + SLOW_AFTER_LAST
+    case.link(drain_start, LINK_READY)
+    dense_config = Config(latency, MINIMAL_WEIGHTS)
+
+    # A large event and a small one a lane period later, with the link ready.
+    # The merge is still on the large event when the small one's words arrive,
+    # so the small event's first token waits while the builder writes the
+    # trailer (after a last cluster in slice 3) and the next header.
+    pair_start = case.with_phase(drain_start + 2600, 0)
+    pairs = []
+    for index, (large_slice3_empty, kinds) in enumerate(PAIRS):
+        large = case.accept(pair_start + PAIR_PERIOD * index)
+        pairs.append((large, case.accept(large + 24)))
+        dense_kinds += [dense_joined_kinds(case.rng, large_slice3_empty), kinds]
+    dense += [cycle for pair in pairs for cycle in pair]
+    case.sequence(pairs[-1][1] + 1200, [("r", REG_DROPPED), ("r", REG_LOST)])
+    case.end = pairs[-1][1] + 1700
 
     def planner(case, result):
         for cycle in warm + after:
@@ -1018,6 +1138,9 @@ def case_stall():
             alternate_strips(case, case.windows[cycle])
         for index, cycle in enumerate(stalled + drops):
             alternate_strips(case, case.windows[cycle], 18 if index == 15 else 64)
+        designer = StripDesigner(case.rng, 2.0)
+        for cycle, kinds in zip(dense, dense_kinds):
+            plant_design(case, cycle, kinds, dense_config, designer)
 
     nominal, results, words = run_case(case, planner)
     for name, result in results.items():
@@ -1037,9 +1160,28 @@ def case_stall():
     for cycle in loaded + stalled[:22]:
         expected = 18 if cycle == stalled[15] else 64
         assert len(by_accept[cycle].clusters) == expected
+    for name, result in results.items():
+        by_accept_variant = {t.accept: t for t in result.epochs[0].triggers}
+        for cycle in dense:
+            trigger = by_accept_variant[cycle]
+            assert not (trigger.overwritten or trigger.unfilled), (name, cycle)
+    dense_clusters = [by_accept[cycle].clusters for cycle in dense]
+    joined = sum(c.last // 32 > c.first // 32 for clusters in dense_clusters for c in clusters)
+    assert joined >= 2 * DENSE_EVENTS, joined
+    assert any(not any(c.last >= 96 for c in clusters) for clusters in dense_clusters)
+    assert any(clusters[-1].last >= 96 for clusters in dense_clusters)
     case.meta += [("accepts", len(case.accepts)), ("events", len(epoch.triggers)),
                   ("dropped", len(epoch.drops)), ("lost", 5), ("overwritten", 5), ("latency", latency),
                   ("stall_start", stall_start), ("stall_release", release),
+                  ("dense_events", DENSE_EVENTS), ("dense_first_accept", dense[0]),
+                  ("pairs", len(pairs)), ("first_pair_accept", pairs[0][0]),
+                  ("dense_clusters", sum(len(clusters) for clusters in dense_clusters)),
+                  ("dense_joined_clusters", joined),
+                  ("dense_halo_clusters", sum(c.halo_west or c.halo_east
+                                              for clusters in dense_clusters for c in clusters)),
+                  ("small_events", SMALL_EVENTS), ("first_small_accept", small[0]),
+                  ("slow_link_start", slow_start), ("slow_link_end", drain_start),
+                  ("slow_link_probability", f"{SLOW_LINK_PROBABILITY}/256"),
                   ("first_dropped_accept", drops[0]),
                   ("longest_wait_crossings", f"{max(waits):.0f}"),
                   ("shortest_wait_crossings", f"{min(waits):.0f}")]
@@ -1233,11 +1375,16 @@ def case_regs():
                     0x3000, 0x4000, 0x8000, 0xFFFC):
         items += [("r", address), ("w", address, 0x1234)]
     items += [("r", REG_LATENCY), ("r", REG_WEIGHTS)]
-    pedestals = {}
+    # Every register gets a value of its own. A write that lands on another
+    # strip, or on none, then shows in the read-back.
+    pedestals = dict(zip(range(STRIPS), rng.sample(range(8, 8 + STRIPS), STRIPS)))
     thresholds = {}
+    for strip in range(STRIPS):
+        value = 2 * pedestals[strip] + rng.randint(20, 150)
+        while value in thresholds.values():
+            value = 2 * pedestals[strip] + rng.randint(20, 150)
+        thresholds[strip] = value
     for strip in tested:
-        pedestals[strip] = rng.randint(8, 40)
-        thresholds[strip] = 2 * pedestals[strip] + rng.randint(20, 150)
         items += [("w", PEDESTAL_BASE + 4 * strip, 0xFFFFFF00 | rng.randint(0, 255)),
                   ("r", PEDESTAL_BASE + 4 * strip),
                   ("w", PEDESTAL_BASE + 4 * strip, 0xABCD0000 | pedestals[strip]),
@@ -1254,6 +1401,12 @@ def case_regs():
               ("w", REG_LATENCY, 40), ("r", REG_LATENCY)]
     for strip in (2, 33, 100):
         items += [("r", PEDESTAL_BASE + 4 * strip), ("r", THRESHOLD_BASE + 4 * strip)]
+    for strip in range(STRIPS):
+        if strip not in tested:
+            items += [("w", PEDESTAL_BASE + 4 * strip, (rng.getrandbits(24) << 8) | pedestals[strip]),
+                      ("w", THRESHOLD_BASE + 4 * strip, (rng.getrandbits(20) << 12) | thresholds[strip])]
+    for strip in range(STRIPS):
+        items += [("r", PEDESTAL_BASE + 4 * strip), ("r", THRESHOLD_BASE + 4 * strip)]
     cycle = case.sequence(cycle, items)
     triggers = [case.accept(case.not_capture(cycle + 300 + 500 * k)) for k in range(3)]
     cycle = triggers[-1] + 600
@@ -1261,7 +1414,7 @@ def case_regs():
     case.end = cycle + 400
 
     config = Config(40, weights_register(*weights))
-    for strip in tested:
+    for strip in range(STRIPS):
         config.pedestal[strip] = pedestals[strip]
         config.threshold[strip] = thresholds[strip]
 
@@ -1284,11 +1437,13 @@ def case_regs():
             return raw
         raise ScenarioError(f"regs: no proving window for strip {strip}")
 
+    every = list(range(STRIPS))
+
     def planner(case, result):
         for index, cycle in enumerate(triggers):
             window = case.windows[cycle]
             kinds = {}
-            for strip in tested[index::3] + [tested[-1]] if index == 0 else tested[index::3]:
+            for strip in every[index::3] + [every[-1]] if index == 0 else every[index::3]:
                 raw = proving_window([baseline(j, strip) for j in window], strip)
                 for j, value in zip(window, raw):
                     case.set_exact(j, strip, value)
@@ -1308,18 +1463,22 @@ def case_regs():
                 other.weights = weights_register(*other_weights)
                 differs |= trigger_clusters(rows, other) != trigger_clusters(rows, trigger.config)
             assert differs, f"regs: weights {other_weights} give the same events"
+        shown = set()
         for cycle in triggers:
             trigger = by_accept[cycle]
             rows = [case.rows.get(j) or baseline_row(j) for j in trigger.window_rows]
             true = trigger_clusters(rows, trigger.config)
             assert true
-            for strip in tested:
+            for strip in every:
                 for field in ("pedestal", "threshold"):
                     other = trigger.config.copy()
                     getattr(other, field)[strip] = 0
                     if trigger_clusters(rows, other) == true:
                         covered = any(c.first <= strip <= c.last for c in true)
                         assert not covered, f"regs: {field} of strip {strip} does not show"
+                    else:
+                        shown.add((field, strip))
+        assert len(shown) == 2 * STRIPS, f"regs: {2 * STRIPS - len(shown)} registers do not show in any event"
     case.checks.append(proof)
     epoch = nominal.epochs[0]
     case.meta += [("accepts", len(case.accepts)), ("events", len(epoch.triggers)),

@@ -66,12 +66,15 @@ module dbt_core_tb;
   localparam realtime HCLK_HALF = 12.5;
   localparam realtime HCLK_START = 3.713;
 
+  // A held clock skips its rising edges and stays on the same grid
+  bit core_clock_held = 1'b0;
+
   initial begin
     if ($value$plusargs("period_ns=%f", core_period_ns))
       ;
     core_half = 4.0 * $floor(core_period_ns * 125.0 + 0.5) / 1000.0;
     forever begin
-      #(core_half) clk_core = 1'b1;
+      #(core_half) clk_core = !core_clock_held;
       #(core_half) clk_core = 1'b0;
     end
   end
@@ -1499,6 +1502,78 @@ module dbt_core_tb;
     end
   endtask
 
+  // Reset bypass in test mode. With test_mode at 1 the reset pins follow rst_core_n,
+  // so the core leaves reset as the port rises and the first clk_core edge after it
+  // counts. clk_core is stopped across the release and then gives that one edge, so
+  // only the bypass can bring the core out of reset before the read below starts.
+  // Clock gates are open in test mode, so the read's data is not checked, and a
+  // normal core reset afterwards clears whatever the open gates loaded.
+  task automatic test_mode_release();
+    int          status;
+    logic [31:0] rdata;
+    realtime     rise;
+
+    predict = 1'b0;
+    link_compare = 1'b0;
+    wait_cycles(20);
+    wait_until(reset_time($realtime + 1.0));
+    core_reset_falls();
+    wait_cycles(20);
+    core_clock_held = 1'b1;
+    wait_until(reset_time($realtime + 2.0 * core_half + 1.0));
+    test_mode = 1'b1;
+    repeat (3) @(posedge hclk);
+    #1.0;
+    if (link_valid !== 1'b0)
+      fail("test mode, rst_core_n low, clk_core stopped: link_valid is not 0");
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail($sformatf("test mode, rst_core_n low, clk_core stopped: hreadyout %b and hresp %b, expected 1 and 0",
+                     ahb_hreadyout, ahb_hresp));
+
+    rise = reset_time($realtime + 3.0);
+    wait_until(rise);
+    rst_core_n = 1'b1;
+    repeat (3) @(posedge hclk);
+    if (link_valid !== 1'b0)
+      fail("test mode, rst_core_n high, clk_core stopped: link_valid is not 0");
+
+    // One clk_core edge, then the clock stops again
+    wait_until(reset_time($realtime + 1.0));
+    core_clock_held = 1'b0;
+    @(posedge clk_core);
+    core_clock_held = 1'b1;
+
+    // The AHB side must see the core within four hclk edges. The read starts after
+    // six and waits for clk_core, which runs again three hclk edges later.
+    repeat (SYNC_EDGES + 3) @(posedge hclk);
+    fork
+      access(INFO, 1'b0, 32'h0, status, rdata);
+      begin
+        repeat (3) @(posedge hclk);
+        wait_until(reset_time($realtime + 1.0));
+        core_clock_held = 1'b0;
+      end
+    join
+    if (status != OKAY)
+      fail($sformatf("test mode: read after rst_core_n rose and one clk_core edge: %s, expected OKAY",
+                     status_name(status)));
+    note($sformatf("test mode: read started %0d ns after rst_core_n rose: %s", int'(u_master.list_taken_at[0] - rise),
+                   status_name(status)));
+
+    // Back to functional mode through a normal core reset
+    wait_cycles(4);
+    wait_until(reset_time($realtime + 1.0));
+    test_mode = 1'b0;
+    wait_cycles(4);
+    predict = 1'b1;
+    link_compare = 1'b1;
+    pulse_core_reset(reset_time($realtime + 1.0), CORE_RESET_MIN);
+    schedule(OP_STROBE_ALIGN, cycle + 2, 32'd0);
+    wait_core_visible();
+    check_reset_values('{PEDESTAL + 16'd20, THRESHOLD + 16'd400});
+    check_events_after_reset();
+  endtask
+
   task automatic run_reset_directed();
     predict = 1'b1;
     link_compare = 1'b1;
@@ -1515,6 +1590,8 @@ module dbt_core_tb;
 
     for (int variant = 0; variant < 4; variant++)
       random_state_reset(variant == 0 ? 1 : variant == 1 ? 0 : variant);
+
+    test_mode_release();
 
     $display("FIGURE accepts %0d", accepts_sent);
     $display("FIGURE events %0d", headers_received);
