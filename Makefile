@@ -1,0 +1,193 @@
+# dbt_core and its partition dbt_slice: synthesis through placement, views and checks
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+SLICE_RTL ?= rtl/dbt_slice.f
+CORE_RTL ?= rtl/dbt_core.f
+SLICE_SIGNOFF ?= signoff/dbt_slice.toml
+CORE_SIGNOFF ?= signoff/dbt_core.toml
+
+SLICE := build/dbt_slice
+CORE := build/dbt_core
+OPENROAD := nice openroad -no_init -exit
+ORFS := MAKEFLAGS= nice make --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(THREADS)
+ORFS_RESULTS := results/ihp-sg13g2
+
+SLICE_RTL_FILES := $(shell cat $(SLICE_RTL) 2>/dev/null)
+CORE_RTL_FILES := $(shell cat $(CORE_RTL) $(SLICE_RTL) 2>/dev/null | awk '!seen[$$0]++')
+
+COMMON := flow/settings.tcl flow/scripts/libraries.tcl
+SLICE_SDC := constraints/dbt_slice.func.sdc constraints/dbt_slice.budget.tcl
+CORE_SDC := constraints/dbt_core.func.sdc
+SLICE_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist
+CORE_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist
+SLICE_LIBS := $(SLICE)/dbt_slice_slow.lib $(SLICE)/dbt_slice_fast.lib
+SLICE_VIEWS := $(SLICE)/dbt_slice.lef $(SLICE_LIBS)
+BLOCK_LIBS := slow $(SLICE)/dbt_slice_slow.lib fast $(SLICE)/dbt_slice_fast.lib
+
+# A stage reruns when the content of its inputs changes, not their dates:
+# its stamp holds the inputs' hash and is rewritten only when that moves.
+# $(1) output, $(2) inputs, $(3) log, $(4) command
+define stage
+$(1).stamp: FORCE $(2)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+$(1): $(1).stamp
+	@mkdir -p $$(@D)/logs
+	@echo "$(notdir $(1)): $(3)"
+	@{ $(4); } > $$(@D)/logs/$(3) 2>&1 || { tail -40 $$(@D)/logs/$(3); exit 1; }
+endef
+
+.PHONY: FORCE ci ci-function formal synth-slice floorplan-slice place-slice abstract-slice synth-core floorplan-core place-core images \
+  check-floorplan check-floorplan-selftest early early-slice early-core ci-flow clean
+FORCE:
+
+# dbt_slice
+
+$(eval $(call stage,$(SLICE)/1_synth.v,flow/dbt_slice/config.mk $(SLICE_RTL) $(SLICE_RTL_FILES) $(SLICE_SDC),1_synth.log,\
+  rm -rf $(SLICE)/orfs && \
+  $(ORFS) DESIGN_CONFIG=flow/dbt_slice/config.mk WORK_HOME=$(SLICE)/orfs RTL_LIST=$(SLICE_RTL) \
+    $(SLICE)/orfs/$(ORFS_RESULTS)/dbt_slice/base/1_2_yosys.v && \
+  cp $(SLICE)/orfs/$(ORFS_RESULTS)/dbt_slice/base/1_2_yosys.v $(SLICE)/1_synth.v))
+
+$(eval $(call stage,$(SLICE)/2_floorplan.odb,$(SLICE)/1_synth.v flow/scripts/slice_floorplan.tcl $(COMMON) $(SLICE_SDC),2_floorplan.log,\
+  THREADS=$(THREADS) NETLIST=$(SLICE)/1_synth.v OUT_DB=$(SLICE)/2_floorplan.odb $(OPENROAD) flow/scripts/slice_floorplan.tcl))
+
+$(eval $(call stage,$(SLICE)/2_scan.odb,$(SLICE)/2_floorplan.odb flow/scripts/scan_insert.tcl $(COMMON) $(SLICE_SDC),2_scan.log,\
+  THREADS=$(THREADS) IN_DB=$(SLICE)/2_floorplan.odb OUT_DB=$(SLICE)/2_scan.odb MACROS=$(SLICE_MACROS) \
+    SDC=constraints/dbt_slice.func.sdc $(OPENROAD) flow/scripts/scan_insert.tcl))
+
+$(eval $(call stage,$(SLICE)/2_pdn.odb,$(SLICE)/2_scan.odb flow/scripts/slice_pdn.tcl $(COMMON),2_pdn.log,\
+  THREADS=$(THREADS) IN_DB=$(SLICE)/2_scan.odb OUT_DB=$(SLICE)/2_pdn.odb $(OPENROAD) flow/scripts/slice_pdn.tcl))
+
+$(eval $(call stage,$(SLICE)/3_global.odb,$(SLICE)/2_pdn.odb flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl $(COMMON) $(SLICE_SDC),3_global.log,\
+  THREADS=$(THREADS) IN_DB=$(SLICE)/2_pdn.odb OUT_DB=$(SLICE)/3_global.odb MACROS=$(SLICE_MACROS) \
+    SDC=constraints/dbt_slice.func.sdc CHAIN_FILE=$(SLICE)/scan_chains.txt $(OPENROAD) flow/scripts/global_place.tcl))
+
+$(eval $(call stage,$(SLICE)/3_repair.odb,$(SLICE)/3_global.odb flow/scripts/repair.tcl $(COMMON) $(SLICE_SDC),3_repair.log,\
+  THREADS=$(THREADS) IN_DB=$(SLICE)/3_global.odb OUT_DB=$(SLICE)/3_repair.odb MACROS=$(SLICE_MACROS) \
+    SDC=constraints/dbt_slice.func.sdc $(OPENROAD) flow/scripts/repair.tcl))
+
+$(eval $(call stage,$(SLICE)/3_place.odb,$(SLICE)/3_repair.odb flow/scripts/detail_place.tcl $(COMMON) $(SLICE_SDC),3_place.log,\
+  THREADS=$(THREADS) IN_DB=$(SLICE)/3_repair.odb OUT_DB=$(SLICE)/3_place.odb OUT_DEF=$(SLICE)/3_place.def \
+    MACROS=$(SLICE_MACROS) SDC=constraints/dbt_slice.func.sdc $(OPENROAD) flow/scripts/detail_place.tcl))
+
+# Views of the placed slice, one corner per session
+$(eval $(call stage,$(SLICE)/dbt_slice.lef,$(SLICE)/3_place.odb flow/scripts/slice_abstract.tcl $(COMMON) $(SLICE_SDC),abstract_lef.log,\
+  THREADS=$(THREADS) IN_DB=$(SLICE)/3_place.odb CORNER=typ OUT_LIB=$(SLICE)/dbt_slice_typ.lib OUT_LEF=$(SLICE)/dbt_slice.lef \
+    $(OPENROAD) flow/scripts/slice_abstract.tcl))
+$(foreach corner,slow fast,$(eval $(call stage,$(SLICE)/dbt_slice_$(corner).lib,$(SLICE)/3_place.odb flow/scripts/slice_abstract.tcl $(COMMON) $(SLICE_SDC),abstract_$(corner).log,\
+  THREADS=$(THREADS) IN_DB=$(SLICE)/3_place.odb CORNER=$(corner) OUT_LIB=$(SLICE)/dbt_slice_$(corner).lib \
+    $(OPENROAD) flow/scripts/slice_abstract.tcl)))
+
+synth-slice: $(SLICE)/1_synth.v
+floorplan-slice: $(SLICE)/2_pdn.odb
+place-slice: $(SLICE)/3_place.odb
+abstract-slice: $(SLICE_VIEWS)
+
+# dbt_core, with the slice as a black box in synthesis and its abstract after
+
+$(eval $(call stage,$(CORE)/1_synth.v,flow/dbt_core/config.mk flow/scripts/strip_block_parameters.py $(CORE_RTL) $(SLICE_RTL) $(CORE_RTL_FILES) $(CORE_SDC),1_synth.log,\
+  rm -rf $(CORE)/orfs && \
+  $(ORFS) DESIGN_CONFIG=flow/dbt_core/config.mk WORK_HOME=$(CORE)/orfs RTL_FILES="$(CORE_RTL_FILES)" \
+    $(CORE)/orfs/$(ORFS_RESULTS)/dbt_core/base/1_2_yosys.v && \
+  cp $(CORE)/orfs/$(ORFS_RESULTS)/dbt_core/base/1_2_yosys.v $(CORE)/1_synth.v && \
+  python3 flow/scripts/strip_block_parameters.py dbt_slice $(CORE)/1_synth.v))
+
+$(eval $(call stage,$(CORE)/2_floorplan.odb,$(CORE)/1_synth.v $(SLICE_VIEWS) flow/scripts/core_floorplan.tcl $(COMMON) $(CORE_SDC),2_floorplan.log,\
+  THREADS=$(THREADS) NETLIST=$(CORE)/1_synth.v OUT_DB=$(CORE)/2_floorplan.odb BLOCK_LEF=$(SLICE)/dbt_slice.lef \
+    BLOCK_LIBS="$(BLOCK_LIBS)" $(OPENROAD) flow/scripts/core_floorplan.tcl))
+
+$(eval $(call stage,$(CORE)/2_scan.odb,$(CORE)/2_floorplan.odb $(SLICE_LIBS) flow/scripts/scan_insert.tcl $(COMMON) $(CORE_SDC),2_scan.log,\
+  THREADS=$(THREADS) IN_DB=$(CORE)/2_floorplan.odb OUT_DB=$(CORE)/2_scan.odb MACROS=$(CORE_MACROS) \
+    BLOCK_LIBS="$(BLOCK_LIBS)" SDC=constraints/dbt_core.func.sdc $(OPENROAD) flow/scripts/scan_insert.tcl))
+
+$(eval $(call stage,$(CORE)/2_pdn.odb,$(CORE)/2_scan.odb flow/scripts/core_pdn.tcl $(COMMON),2_pdn.log,\
+  THREADS=$(THREADS) IN_DB=$(CORE)/2_scan.odb OUT_DB=$(CORE)/2_pdn.odb SOURCES=$(CORE)/power_sources.txt \
+    $(OPENROAD) flow/scripts/core_pdn.tcl))
+
+$(eval $(call stage,$(CORE)/3_global.odb,$(CORE)/2_pdn.odb $(SLICE_LIBS) flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl $(COMMON) $(CORE_SDC),3_global.log,\
+  THREADS=$(THREADS) IN_DB=$(CORE)/2_pdn.odb OUT_DB=$(CORE)/3_global.odb MACROS=$(CORE_MACROS) BLOCK_LIBS="$(BLOCK_LIBS)" \
+    SDC=constraints/dbt_core.func.sdc CHAIN_FILE=$(CORE)/scan_chains.txt $(OPENROAD) flow/scripts/global_place.tcl))
+
+$(eval $(call stage,$(CORE)/3_repair.odb,$(CORE)/3_global.odb $(SLICE_LIBS) flow/scripts/repair.tcl $(COMMON) $(CORE_SDC),3_repair.log,\
+  THREADS=$(THREADS) IN_DB=$(CORE)/3_global.odb OUT_DB=$(CORE)/3_repair.odb MACROS=$(CORE_MACROS) BLOCK_LIBS="$(BLOCK_LIBS)" \
+    SDC=constraints/dbt_core.func.sdc $(OPENROAD) flow/scripts/repair.tcl))
+
+$(eval $(call stage,$(CORE)/3_place.odb,$(CORE)/3_repair.odb $(SLICE_LIBS) flow/scripts/detail_place.tcl $(COMMON) $(CORE_SDC),3_place.log,\
+  THREADS=$(THREADS) IN_DB=$(CORE)/3_repair.odb OUT_DB=$(CORE)/3_place.odb OUT_DEF=$(CORE)/3_place.def MACROS=$(CORE_MACROS) \
+    BLOCK_LIBS="$(BLOCK_LIBS)" SDC=constraints/dbt_core.func.sdc $(OPENROAD) flow/scripts/detail_place.tcl))
+
+synth-core: $(CORE)/1_synth.v
+floorplan-core: $(CORE)/2_pdn.odb
+place-core: $(CORE)/3_place.odb
+
+# Pictures of the placed levels; the slice's picture layout stands in for it at the top
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KLAYOUT_IMAGE := klayout -zz -r flow/scripts/layout_image.py -rd layer_props=$(PLATFORM_DIR)/sg13g2.lyp -rd width=1200
+
+$(SLICE)/placed.png: $(SLICE)/3_place.odb flow/scripts/layout_image.py
+	$(KLAYOUT_IMAGE) -rd layout=$(SLICE)/3_place.def -rd out=$@ -rd view_gds=$(SLICE)/placed_view.gds \
+	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SLICE_MACROS).lef" \
+	  -rd gds="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SLICE_MACROS).gds"
+
+# klayout finds relative LEF and GDS paths from the DEF's folder.
+$(CORE)/placed.png: $(CORE)/3_place.odb $(SLICE)/placed.png flow/scripts/layout_image.py
+	$(KLAYOUT_IMAGE) -rd layout=$(CORE)/3_place.def -rd out=$@ \
+	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(CORE_MACROS).lef $(CURDIR)/$(SLICE)/dbt_slice.lef" \
+	  -rd gds="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(CORE_MACROS).gds $(CURDIR)/$(SLICE)/placed_view.gds"
+
+images: $(SLICE)/placed.png $(CORE)/placed.png
+
+# Checks
+
+SLICE_CHECK_DB ?= $(SLICE)/3_place.odb
+CORE_CHECK_DB ?= $(firstword $(wildcard $(CORE)/3_place.odb $(CORE)/3_global.odb))
+
+check-floorplan: $(SLICE_CHECK_DB)
+	openroad -python -exit flow/check_floorplan.py --slice $(SLICE_CHECK_DB) $(if $(CORE_CHECK_DB),--core $(CORE_CHECK_DB))
+
+# The check must fail on a copy of the slice with one SRAM turned over.
+check-floorplan-selftest: $(SLICE)/3_global.odb
+	@mkdir -p $(SLICE)/selftest
+	IN_DB=$< OUT_DB=$(SLICE)/selftest/turned.odb $(OPENROAD) flow/scripts/turn_sram.tcl > $(SLICE)/selftest/turn.log 2>&1
+	! openroad -python -exit flow/check_floorplan.py --slice $(SLICE)/selftest/turned.odb 2>&1 | tee $(SLICE)/selftest/check.log
+	grep -q "^FAIL dbt_slice SRAM orientations" $(SLICE)/selftest/check.log
+
+SLICE_EARLY_DB ?= $(SLICE)/3_place.odb
+
+early-slice: $(SLICE_EARLY_DB)
+	signoff run $(SLICE_SIGNOFF) --early $(SLICE_EARLY_DB)
+
+early-core: $(CORE)/1_synth.v
+	signoff run $(CORE_SIGNOFF) --early $(CORE)/1_synth.v
+
+early: early-slice early-core
+
+# What CI runs of the flow: the slice through global placement
+ci-flow:
+	$(MAKE) $(SLICE)/3_global.odb
+	$(MAKE) check-floorplan SLICE_CHECK_DB=$(SLICE)/3_global.odb CORE_CHECK_DB=
+	$(MAKE) early SLICE_EARLY_DB=$(SLICE)/3_global.odb
+
+# Function, proof and flow checks of every landing
+ci: ci-function formal ci-flow
+
+ci-function:
+	signoff lock
+	signoff run $(SLICE_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/ci/dbt_slice -j $(THREADS)
+	signoff run $(CORE_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/ci/dbt_core -j $(THREADS)
+
+# Slice-to-merge credit link: no word lost, repeated or reordered
+formal:
+	@mkdir -p build/formal
+	sby -f -j 2 --prefix build/formal/cluster_link formal/cluster_link.sby
+
+clean:
+	rm -rf $(SLICE) $(CORE)

@@ -1,0 +1,37 @@
+# Abstract of the routed slice: LEF, and Liberty for one corner per session
+source flow/settings.tcl
+source flow/scripts/libraries.tcl
+set_thread_count $::env(THREADS)
+
+# With more than one corner loaded, every view would get the slow
+# corner's clock-to-output, so each session loads exactly one.
+set corner $::env(CORNER)
+read_db $::env(IN_DB)
+read_libraries [list $corner] [list $slice_sram]
+source $platform_dir/setRC.tcl
+set ::abstract_views 1
+set ::clock_tree_built 1
+read_constraints constraints/dbt_slice.func.sdc
+
+# The arcs carry the slice's own clock tree on extracted wires.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_timing_model -library_name dbt_slice_$corner -cell_name dbt_slice $::env(OUT_LIB)
+
+# TopMetal1 holds only the supply straps, which are pins, so its
+# obstruction goes. Over it the top's grid would drop no vias onto them.
+if {[info exists ::env(OUT_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(OUT_LEF)
+  set file [open $::env(OUT_LEF)]
+  set lef [read $file]
+  close $file
+  set start [string first "\n  OBS" $lef]
+  set obstructions [string range $lef $start end]
+  if {$start < 0 || ![regsub {\n *LAYER TopMetal1 ;\n *RECT [^;]*;} $obstructions "" obstructions]} {
+    error "no TopMetal1 obstruction in $::env(OUT_LEF)"
+  }
+  set lef "[string range $lef 0 [expr {$start - 1}]]$obstructions"
+  set file [open $::env(OUT_LEF) w]
+  puts -nonewline $file $lef
+  close $file
+}

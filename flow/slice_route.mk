@@ -1,0 +1,57 @@
+# dbt_slice from the placed database to the GDS and its routed views
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SLICE_ROUTED_VIEWS := $(SLICE)/routed/dbt_slice.lef $(foreach corner,slow fast typ,$(SLICE)/routed/dbt_slice_$(corner).lib)
+
+$(eval $(call stage,$(SLICE)/4_cts.odb,$(SLICE)/3_place.odb flow/scripts/slice_cts.tcl $(COMMON) $(SLICE_SDC),4_cts.log,\
+  THREADS=$(THREADS) IN_DB=$(SLICE)/3_place.odb OUT_DB=$(SLICE)/4_cts.odb MACROS=$(SLICE_MACROS) \
+    SDC=constraints/dbt_slice.func.sdc $(OPENROAD) flow/scripts/slice_cts.tcl))
+
+$(eval $(call stage,$(SLICE)/5_route.odb,$(SLICE)/4_cts.odb flow/scripts/slice_route.tcl $(COMMON) $(SLICE_SDC),5_route.log,\
+  mkdir -p $(SLICE)/reports && \
+  THREADS=$(THREADS) IN_DB=$(SLICE)/4_cts.odb OUT_DB=$(SLICE)/5_route.odb MACROS=$(SLICE_MACROS) \
+    SDC=constraints/dbt_slice.func.sdc REPORT_DIR=$(SLICE)/reports $(OPENROAD) flow/scripts/slice_route.tcl))
+
+$(eval $(call stage,$(SLICE)/6_final.odb,$(SLICE)/5_route.odb flow/scripts/slice_finish.tcl $(COMMON) $(SLICE_SDC),6_final.log,\
+  THREADS=$(THREADS) IN_DB=$(SLICE)/5_route.odb OUT_DB=$(SLICE)/6_final.odb OUT_DEF=$(SLICE)/6_final.def \
+    MACROS=$(SLICE_MACROS) SDC=constraints/dbt_slice.func.sdc $(OPENROAD) flow/scripts/slice_finish.tcl))
+
+$(SLICE)/6_final.def: $(SLICE)/6_final.odb
+	@test -f $@
+
+# The technology file names its LEFs from the DEF's folder. Streamed from
+# anywhere else, the GDS would lose its vias with only a warning.
+$(SLICE)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir $(@D) \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SLICE_MACROS).lef \
+	  --map-files $(PLATFORM_DIR)/sg13g2.map
+
+# The SRAM's GDS holds empty placeholder cells, which the merge may keep.
+SLICE_GDS_INPUTS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SLICE_MACROS).gds
+SRAM_PLACEHOLDERS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(eval $(call stage,$(SLICE)/6_final.gds,$(SLICE)/6_final.def $(SLICE)/klayout.lyt $(SLICE_GDS_INPUTS),6_gds.log,\
+  GDS_ALLOW_EMPTY='$(SRAM_PLACEHOLDERS)' nice klayout -zz -rd design_name=dbt_slice -rd in_def=$(SLICE)/6_final.def \
+    -rd in_files="$(SLICE_GDS_INPUTS)" -rd seal_file= -rd layer_map= -rd tech_file=$(SLICE)/klayout.lyt \
+    -rd out_file=$(SLICE)/6_final.gds -r $(FLOW_HOME)/util/def2stream.py))
+
+# Views of the routed slice, one corner per session
+$(eval $(call stage,$(SLICE)/routed/dbt_slice.lef,$(SLICE)/6_final.odb flow/scripts/slice_views.tcl $(COMMON) $(SLICE_SDC),views_lef.log,\
+  THREADS=$(THREADS) IN_DB=$(SLICE)/6_final.odb CORNER=typ OUT_LIB=$(SLICE)/routed/dbt_slice_typ.lib \
+    OUT_LEF=$(SLICE)/routed/dbt_slice.lef $(OPENROAD) flow/scripts/slice_views.tcl))
+$(SLICE)/routed/dbt_slice_typ.lib: $(SLICE)/routed/dbt_slice.lef
+	@test -f $@
+$(foreach corner,slow fast,$(eval $(call stage,$(SLICE)/routed/dbt_slice_$(corner).lib,$(SLICE)/6_final.odb flow/scripts/slice_views.tcl $(COMMON) $(SLICE_SDC),views_$(corner).log,\
+  THREADS=$(THREADS) IN_DB=$(SLICE)/6_final.odb CORNER=$(corner) OUT_LIB=$(SLICE)/routed/dbt_slice_$(corner).lib \
+    $(OPENROAD) flow/scripts/slice_views.tcl)))
+
+.PHONY: cts-slice route-slice final-slice gds-slice views-slice signoff-slice
+cts-slice: $(SLICE)/4_cts.odb
+route-slice: $(SLICE)/5_route.odb
+final-slice: $(SLICE)/6_final.odb $(SLICE)/6_final.def
+gds-slice: $(SLICE)/6_final.gds
+views-slice: $(SLICE_ROUTED_VIEWS)
+
+signoff-slice: $(SLICE)/6_final.odb $(SLICE)/6_final.gds
+	signoff run $(SLICE_SIGNOFF)
