@@ -314,3 +314,91 @@ run at 40 ns and every clock gate is opened by its test enable. With
 through a bypass mux placed after the last reset register, so no scan flop
 drives a reset while the chains shift. No chain ends on the first stage of a
 synchronizer.
+
+Floorplan
+---------
+
+The block's length is fixed by the strip pitch, so the pitch was settled at
+the first synthesis of the slice. The slice's standard cells came to
+657,900 um2 at their scan size (ABC buffers removed), against an estimate of
+about 20,000 cells, because the window store, delay line, read registers and
+configuration registers hold 7,963 flops. With the four SRAMs (150,103 um2
+each) and 18% of growth for the clock tree and repairs, a slice at 53%
+utilisation needs
+
+``A_slice = (657,900 x 1.18 + 4 x 150,103) / 0.53 = 2.60 mm2``
+
+The block is four slices and three 20 um channels wide and a slice plus a
+300 um band high. We chose the pitch p so that the block is near 6:1:
+
+================  ===================  ==================
+item              formula              value
+================  ===================  ==================
+strip pitch p     .                    69.6 um
+slice width       32 p - 20            2207.2 um
+slice height      A_slice / width      1179.36 um (312 rows)
+block width       128 p - 20           8888.8 um
+block height      slice + 300          1479.36 um
+aspect ratio      .                    6.01
+================  ===================  ==================
+
+Two SRAMs side by side need 1569 um, so the slice keeps gaps of 159.4 um at
+the west and east and 319.5 um in the middle. The north SRAM row (SRAMs 0 and
+2) is placed in R0 with its pins facing south, 27.9 um below the north edge,
+and the south row (SRAMs 1 and 3) in MX with its pins facing north, against
+the south edge, so a channel of 765 um between the rows holds the datapath
+and faces every SRAM pin. SRAM l holds strips 8l to 8l+7, so SRAMs 0 and 1 are
+the west pair. The 27.9 um corridor above the north row carries the sample
+pins, which sit above their strips on Metal2 and Metal4. Every other slice
+port is on the south edge inside the middle gap, and the edge-strip pins are
+on the west and east edges at the height of the channel. Each SRAM has a 5 um
+keep-out.
+
+The two-port SRAMs sit side by side at the centre of the band in R0, 8.4 um
+below the slices, with their pins facing south into the event logic. The band
+below them holds the fast-command, trigger and link registers and the clock
+root, and the block's ports other than the samples are on the south edge.
+Each slice's reset distribution register is fenced under the slice's
+``rst_n`` pin.
+
+Power grid
+----------
+
+Inside a slice, Metal1 followpins are crossed by Metal5 straps that run over
+the SRAM rows (crossing their Metal4 supply pins) and the channel, and
+TopMetal1 straps are the slice's supply pins. At the top, TopMetal2 straps
+10 um wide with 50 um gaps run across the whole block and join the slice
+pins, and TopMetal1 straps serve the band and the channels. The supply is fed
+from the periphery along the south edge, and those feed points are the IR
+sources. The static drop limit of 3% is shared as 2% for the top and 1% for
+the slice, because the two levels' drops add.
+
+Port budgets of the slice
+-------------------------
+
+One set of budgets serves all four places, so each is sized for the worst
+place (version 1, before flat timing). Times are in ns against the mean clock
+arrival at the slice's registers.
+
+========================================  ============  =============
+port group                                input min/max  output min/max
+========================================  ============  =============
+samples                                   0 / 3.2       .
+``seq_*``, ``cfg_*`` in, ``cluster_credit``  0 / 6.8       .
+``cfg_rdata``, ``cluster_*`` out          .             0 / 6.8
+``rst_n``                                 0 / 2.5       .
+edge strips                               -0.25 / 4.2   0 / 4.2
+scan data in functional mode              0 / 4.2       0 / 4.2
+every port in shift mode                  0 / 10        0 / 10
+========================================  ============  =============
+
+Every data and control port meets a register next to its pin, which needs
+well under 1.3 ns of the period, so the top gets the rest for its 3 mm of wire
+to the end slices. The samples get the top's 2.9 ns plus 0.3 ns for the short
+feed-through. The edge strips are register to register across the 20 um
+channel. For hold, slices 1 and 2 share only the root of the H-tree, and 5%
+derate each way on about 1.3 ns of unshared clock path costs 0.13 ns. The
+receiving slice may also be clocked later at one edge than at the other by up
+to an assumed 0.12 ns, so the edge inputs get a minimum delay of -0.25 ns and
+may take hold delay cells between pin and register. The latency difference is
+to be measured on the slice's clock tree before the budgets are revised.

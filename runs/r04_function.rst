@@ -1,0 +1,63 @@
+r04: function sign-off of the RTL
+=================================
+
+``signoff run signoff/dbt_core.toml --only lock,design,bench`` with the
+twelve bench runs (ten cases from the reference model, two directed runs of
+the bench's own)::
+
+  PASS  lock         2 of 2 items passed
+  PASS  design       14 of 14 items passed
+  PASS  bench        16 of 16 items passed, 31 s
+  figures: bench_accepts=250 bench_events=250 bench_lost=0 bench_cycles=43968
+           bench_dropped_triggers=0 bench_lanes=4 bench_trigger_cycles=23.95
+
+The slice's own configuration, which tests it where it stands in the top
+(``dut.u_slice0`` to ``u_slice3``), gave the same figures.
+
+The first bench run failed in ``reset_directed``: when ``rst_core_n`` fell
+while a LATENCY read's acknowledge was already crossing to ``hclk``, the read
+ended OKAY with data 0, which is neither the register's value nor its reset
+value. The core's read-data register was cleared by the reset under the
+crossing acknowledge. It now has no reset, so such a read returns the value
+read, and the interface document says so. All twelve runs then passed.
+
+The throughput figure first read 24.77 cycles per trigger (99 of 96 with 4
+lanes), because the window of the measurement included the first interval,
+in which the second header waits for the first event's trailer (42 cycles).
+Measured from the second header on, the rate is 23.95 cycles.
+
+Coverage and mutants (``--only coverage,mutants``):
+
+=====================  ==========  =========
+figure                 first run   now
+=====================  ==========  =========
+lines covered          98.7%       .
+branches covered       98.5%       .
+mutants, all           25 of 30    27 of 30
+mutants, control       16 of 20    18 of 20
+=====================  ==========  =========
+
+The survivors led to three better tests: the ``stall`` case now fills the
+event buffer with events whose clusters join across slice edges and drains it
+slowly, so the merge is held back while it holds open clusters; ``regs``
+writes and reads back every pedestal and threshold and proves each in an
+event; ``reset_directed`` checks the reset bypass in test mode with the clock
+held. Five survivors are left:
+
+- ``write_delay`` and ``sample_capture`` without reset: their reset values
+  reach only rows read by ``unfilled`` windows, which carry no clusters.
+- ``deconv_lane`` ``b_last`` without reset: it loads a register that the
+  slice reset holds at 0, so it is 0 before the slice leaves reset.
+- ``cluster_merge`` ``flush`` stuck at 1: it only adds an empty token, which
+  delays the merge by a cycle at an event boundary, and the specification
+  does not fix the merge's timing.
+- ``cluster_merge`` ``consume`` stuck at 1: the next slice's first word is
+  always in its buffer before the merge needs it, so no input reaches it.
+
+The formal proof of the slice-to-merge link (``make formal``, k-induction on
+SymbiYosys) passes: no word is lost, repeated or reordered, the four-word
+buffer never overflows, and every word is delivered within 63 cycles while
+the merge reads. The same proof with five credits in the slice fails with a
+counterexample at step 7.
+
+Not run yet: gate-level simulation, equivalence and the checks after layout.
