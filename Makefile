@@ -177,7 +177,7 @@ ci-flow:
 	$(MAKE) early SLICE_EARLY_DB=$(SLICE)/3_global.odb
 
 # Function, proof and flow checks of every landing
-ci: ci-function formal ci-flow
+ci: ci-function formal ci-flow reset-sim
 
 ci-function:
 	signoff lock
@@ -191,3 +191,6 @@ formal:
 
 clean:
 	rm -rf $(SLICE) $(CORE)
+
+# Scan shift and four-state reset simulations
+include flow/checks.mk

@@ -223,18 +223,18 @@ Every register is reached over AHB-Lite as a 32-bit word at a word-aligned
 byte address. Bits outside a field read as 0 and are ignored on writes. Every
 register lives in the ``clk_core`` domain and is cleared by ``rst_core_n``.
 
-=================  ======  ======  =========  ====================================================
-address            name    access  reset      fields
-=================  ======  ======  =========  ====================================================
-0x0000             LATENCY  RW     256        [8:0] trigger latency L in crossings, 1 to 510
-0x0004             WEIGHTS  RW     0          [5:0] w1, [13:8] w2, [21:16] w3, signed
-0x0008             ACCEPTS  RO     0          [15:0] accepts sampled since the core reset, dropped ones included, wrapping
-0x000C             DROPPED  RO     0          [15:0] accepts dropped at a full trigger FIFO, wrapping
-0x0010             LOST     RO     0          [15:0] event headers written with ``overwritten`` or ``unfilled``, wrapping
-0x0014             INFO     RO     fixed      [3:0] LANES, [7:4] WINDOWS of the build
-0x1000 + 4j        PEDESTAL RW     0          [7:0] pedestal of strip j, j = 0 to 127
-0x2000 + 4j        THRESHOLD RW    0          [11:0] threshold of strip j, j = 0 to 127
-=================  ======  ======  =========  ====================================================
+===========  =========  ======  =====  ============================================================================
+address      name       access  reset  fields
+===========  =========  ======  =====  ============================================================================
+0x0000       LATENCY    RW      256    [8:0] trigger latency L in crossings, 1 to 510
+0x0004       WEIGHTS    RW      0      [5:0] w1, [13:8] w2, [21:16] w3, signed
+0x0008       ACCEPTS    RO      0      [15:0] accepts sampled since the core reset, dropped ones included, wrapping
+0x000C       DROPPED    RO      0      [15:0] accepts dropped at a full trigger FIFO, wrapping
+0x0010       LOST       RO      0      [15:0] event headers written with ``overwritten`` or ``unfilled``, wrapping
+0x0014       INFO       RO      fixed  [3:0] LANES, [7:4] WINDOWS of the build
+0x1000 + 4j  PEDESTAL   RW      0      [7:0] pedestal of strip j, j = 0 to 127
+0x2000 + 4j  THRESHOLD  RW      0      [11:0] threshold of strip j, j = 0 to 127
+===========  =========  ======  =====  ============================================================================
 
 An access gets the two-cycle ERROR response, and changes nothing, when
 
@@ -296,12 +296,19 @@ first two edges are ignored and the third edge is the first that counts. The
 AHB side leaves reset at the second rising edge of ``hclk`` after
 ``hresetn`` rises, and the first transfer can be taken at the third.
 
-==============  =================  ============================================================
-reset           minimum low time   what it does alone
-==============  =================  ============================================================
-``rst_core_n``  5 ``hclk`` periods  clears every core register, the trigger FIFO and the event buffer pointers; ``link_valid`` is 0, fast commands are ignored, AHB accesses to registers get ERROR; the latency buffer contents are kept but are never read as valid
-``hresetn``     2 ``hclk`` periods  clears the AHB slave and its side of the register bridge; the core keeps running and keeps its registers
-==============  =================  ============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 60
+
+   * - reset
+     - minimum low time
+     - what it does alone
+   * - ``rst_core_n``
+     - 5 ``hclk`` periods
+     - clears every core register, the trigger FIFO and the event buffer pointers; ``link_valid`` is 0, fast commands are ignored, AHB accesses to registers get ERROR; the latency buffer contents are kept but are never read as valid
+   * - ``hresetn``
+     - 2 ``hclk`` periods
+     - clears the AHB slave and its side of the register bridge; the core keeps running and keeps its registers
 
 The core length covers the two-stage synchronizer that carries the core's
 reset state into the ``hclk`` domain, so that an access in flight is seen and

@@ -380,17 +380,17 @@ One set of budgets serves all four places, so each is sized for the worst
 place (version 1, before flat timing). Times are in ns against the mean clock
 arrival at the slice's registers.
 
-========================================  ============  =============
-port group                                input min/max  output min/max
-========================================  ============  =============
-samples                                   0 / 3.2       .
-``seq_*``, ``cfg_*`` in, ``cluster_credit``  0 / 6.8       .
-``cfg_rdata``, ``cluster_*`` out          .             0 / 6.8
-``rst_n``                                 0 / 2.5       .
-edge strips                               -0.25 / 4.2   0 / 4.2
-scan data in functional mode              0 / 4.2       0 / 4.2
-every port in shift mode                  0 / 10        0 / 10
-========================================  ============  =============
+===========================================  ===============  ================
+port group                                   input min / max  output min / max
+===========================================  ===============  ================
+samples                                      0 / 3.2          .
+``seq_*``, ``cfg_*`` in, ``cluster_credit``  0 / 6.8          .
+``cfg_rdata``, ``cluster_*`` out             .                0 / 6.8
+``rst_n``                                    0 / 2.5          .
+edge strips                                  -0.25 / 4.2      0 / 4.2
+scan data in functional mode                 0 / 4.2          0 / 4.2
+every port in shift mode                     0 / 10           0 / 10
+===========================================  ===============  ================
 
 Every data and control port meets a register next to its pin, which needs
 well under 1.3 ns of the period, so the top gets the rest for its 3 mm of wire

@@ -5,13 +5,13 @@ Both levels were synthesized at full size with OpenROAD-flow-scripts (Yosys
 with the slang frontend, IHP SG13G2 slow corner), the slice alone and the top
 with ``dbt_slice`` as a black box.
 
-======================  ===============  ==================  =====================
-level                   cells            of them             std-cell area
-======================  ===============  ==================  =====================
-``dbt_slice``           25,511           7,963 flops, 82 clock gates, 1,735 ABC buffers   550,000 um2
-``dbt_core`` own logic  5,277            1,376 flops, 20 clock gates, 720 buffers         104,000 um2
-whole block             107,321          .                   .
-======================  ===============  ==================  =====================
+==================================  =======  ==============================================  =============
+level                               cells    of them                                         std-cell area
+==================================  =======  ==============================================  =============
+``dbt_slice``                       25,511   7,963 flops, 82 clock gates, 1,735 ABC buffers  550,000 um2
+``dbt_core`` own logic              5,277    1,376 flops, 20 clock gates, 720 buffers        104,000 um2
+whole block (4 slices and the top)  107,321  .                                               .
+==================================  =======  ==============================================  =============
 
 The requirements estimate the slice at about 18,000 cells and the top at
 13,000 (85,000 in all). The slice is larger because its flops are larger in

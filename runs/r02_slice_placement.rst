@@ -18,7 +18,7 @@ uncertainty::
   Design area 1299810 um^2 50% utilization.
 
 The worst setup path is the slice reset into the window store (recovery),
-which fans out to about 8,000 reset pins through a buffer tree:
+which fans out to about 8,000 reset pins through a buffer tree::
 
   Startpoint: rst_n (input port clocked by clk_core)
   Endpoint: u_store.gen_window[2].gen_row[1].row_q[142]$_DFF_PN0_

@@ -1,0 +1,21 @@
+`timescale 1ns / 1ps
+
+// sg13g2_slgcp_1 for Verilator, which Yosys leaves out when it reads the cell Liberty
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input  logic GATE,
+  input  logic CLK,
+  input  logic SCE
+);
+
+  logic enable;
+
+  always_latch begin
+    if (!CLK) begin
+      enable = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule
