@@ -21,17 +21,15 @@ module cluster_fifo (
     logic [5:0]  count;
     logic [2:0]  credits;
     logic        send;
-
     logic [16:0] head_word;
 
     assign send = credits != 3'd0 && count != 6'd0;
 
+    // Oldest word
     always_comb begin
         head_word = '0;
         for (int k = 0; k < DEPTH; k++) begin
-            if (read_pointer == 6'(k)) begin
-                head_word = storage[k];
-            end
+            head_word = head_word | ({17{read_pointer == 6'(k)}} & storage[k]);
         end
     end
 

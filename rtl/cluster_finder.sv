@@ -1,8 +1,7 @@
-// Cluster finder. A trigger's flags are loaded at once, and each cycle the lowest remaining
-// run of hit strips is cut out of the remaining vector, so k clusters take k cycles (an empty
-// trigger takes one, for its empty word). The run is found with two prefix ORs: the first marks
-// every strip from the lowest hit on, the second every strip from the first gap after it. The
-// second stage codes the run and adds pile-up, halo and the neighbours' edge flags.
+// Cluster finder. At the load every run of hit strips is marked by its first and its last
+// strip, and each cycle the lowest first and the lowest last mark are taken out together, so
+// k clusters take k cycles (an empty trigger takes one, for its empty word). The second stage
+// codes the pair of marks and adds pile-up, halo and the neighbours' edge flags.
 module cluster_finder (
     input  logic        clk,
     input  logic        rst_n,
@@ -16,6 +15,7 @@ module cluster_finder (
     output logic [16:0] word
 );
 
+    // Every bit at or above the lowest set bit
     function automatic logic [31:0] prefix_or(input logic [31:0] bits);
         prefix_or = bits;
         for (int shift = 1; shift < 32; shift = shift * 2) begin
@@ -34,47 +34,52 @@ module cluster_finder (
 
     // Run search
     logic        fresh;
-    logic [31:0] remaining;
-    logic [31:0] from_first;
-    logic [31:0] from_gap;
-    logic [31:0] run;
+    logic [31:0] starts;
+    logic [31:0] ends;
+    logic [31:0] later_starts;
+    logic [31:0] later_ends;
     logic        any_left;
     logic        searching;
 
-    assign from_first = prefix_or(remaining);
-    assign from_gap = prefix_or(from_first & ~remaining);
-    assign run = remaining & ~from_gap;
-    assign any_left = remaining != 32'd0;
+    assign later_starts = starts & prefix_or(starts << 1);
+    assign later_ends = ends & prefix_or(ends << 1);
+    assign any_left = starts != 32'd0;
     assign searching = fresh || any_left;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fresh <= 1'b0;
-            remaining <= '0;
+            starts <= '0;
+            ends <= '0;
         end else if (load) begin
             fresh <= 1'b1;
-            remaining <= hit;
-            assert (!(remaining & from_gap)) else $error("cluster_finder: trigger loaded before the last one was coded");
+            starts <= hit & ~(hit << 1);
+            ends <= hit & ~(hit >> 1);
+            assert (later_starts == 32'd0) else $error("cluster_finder: trigger loaded before the last one was coded");
         end else begin
             fresh <= 1'b0;
-            remaining <= remaining & from_gap;
+            starts <= later_starts;
+            ends <= later_ends;
         end
     end
 
-    // Stage 1: the run
+    // Stage 1: first and last strip of the run, one-hot
     logic        found_valid;
     logic        found_empty;
-    logic [31:0] found_run;
+    logic [31:0] found_first;
+    logic [31:0] found_last;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             found_valid <= 1'b0;
             found_empty <= 1'b0;
-            found_run <= '0;
+            found_first <= '0;
+            found_last <= '0;
         end else begin
             found_valid <= searching;
             found_empty <= !any_left;
-            found_run <= run;
+            found_first <= starts & ~later_starts;
+            found_last <= ends & ~later_ends;
         end
     end
 
@@ -103,23 +108,21 @@ module cluster_finder (
 
     // Stage 2: coding. A trigger's words are back to back, so a word is the last one when no
     // word follows it or the next word opens a new trigger.
-    logic [4:0] first_strip;
-    logic [4:0] last_strip;
-    logic       last_word;
-    logic       run_pileup;
-    logic       open_west;
-    logic       open_east;
-    logic       halo_west;
-    logic       halo_east;
+    logic [31:0] run;
+    logic        last_word;
+    logic        run_pileup;
+    logic        open_west;
+    logic        open_east;
+    logic        halo_west;
+    logic        halo_east;
 
-    assign first_strip = encode(found_run & ~(found_run << 1));
-    assign last_strip = encode(found_run & ~(found_run >> 1));
+    assign run = prefix_or(found_first) & ~prefix_or(found_last << 1);
     assign last_word = !searching || fresh;
-    assign run_pileup = |(found_run & coding_flags);
-    assign open_west = found_run[0] & west[0];
-    assign open_east = found_run[31] & east[0];
-    assign halo_west = found_run[0] ? west[1] & ~west[0] : |(coding_flags & (found_run >> 1) & ~found_run);
-    assign halo_east = found_run[31] ? east[1] & ~east[0] : |(coding_flags & (found_run << 1) & ~found_run);
+    assign run_pileup = |(run & coding_flags);
+    assign open_west = found_first[0] & west[0];
+    assign open_east = found_last[31] & east[0];
+    assign halo_west = found_first[0] ? west[1] & ~west[0] : |(coding_flags & (found_first >> 1));
+    assign halo_east = found_last[31] ? east[1] & ~east[0] : |(coding_flags & (found_last << 1));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -127,7 +130,7 @@ module cluster_finder (
             word <= '0;
         end else begin
             word_valid <= found_valid;
-            word <= {last_word, found_empty, first_strip, last_strip, run_pileup,
+            word <= {last_word, found_empty, encode(found_first), encode(found_last), run_pileup,
                      open_west, open_east, halo_west, halo_east};
         end
     end

@@ -1,8 +1,8 @@
 // One 32-strip slice of the tagger core, hardened once and placed four times. Samples are
-// captured once per crossing, delayed two crossings and written into the latency buffer; on the
-// top's commands five rows are read into a window, and the lanes deconvolve that window into
-// flags and cluster words. Every input except clock, reset and scan is registered at its pin,
-// and every output comes from a register, so the slices run in lockstep on the top's commands.
+// captured once per crossing, delayed by two crossings and written into the latency buffer. On
+// the top's commands five rows are read into a window, and the lanes deconvolve that window into
+// flags and cluster words. Every input except clock, reset and scan is registered at its pin and
+// every output comes from a register, so the slices run in lockstep on the top's commands.
 module dbt_slice #(
     parameter int LANES   = 4,
     parameter int WINDOWS = 3

@@ -1,9 +1,8 @@
 // One deconvolution lane. A start loads the work-item counter, and the lane then takes one
 // item per cycle: it reads rows o to o+2 of one strip from the window store (o is the item's
 // crossing offset), subtracts the pedestal and forms d = w1 s(c) + w2 s(c-1) + w3 s(c-2) over
-// four register stages. Pedestal and threshold are read once per strip and trigger, and the
-// weights once per trigger, so a register write during a trigger gives each strip either its
-// old or its new value.
+// four register stages. Pedestal and threshold are read once per strip and the weights once per
+// trigger, so a register write during a trigger gives each strip its old or its new value.
 module deconv_lane #(
     parameter  int LANE        = 0,
     parameter  int LANES       = 4,
@@ -36,6 +35,7 @@ module deconv_lane #(
     localparam bit         HEAD_SPLIT   = FIRST_OFFSET != 0;
     localparam bit         TAIL_SPLIT   = (FIRST_ITEM + ITEMS) % 3 != 0;
     localparam logic [4:0] LAST_COUNT   = 5'(ITEMS - 1);
+    localparam int         STRIP_BITS   = STRIPS > 8 ? 4 : 3;
 
     // Strip views of the inputs
     logic [39:0] strip_rows [STRIPS][WINDOWS];
@@ -71,7 +71,7 @@ module deconv_lane #(
     // bits of one strip in one window.
     logic                      run_active;
     logic [STRIPS*WINDOWS-1:0] run_select;
-    logic [3:0]                run_strip;
+    logic [STRIP_BITS-1:0]     run_strip;
     logic [1:0]                run_offset;
     logic [4:0]                run_count;
     logic [7:0]                run_pedestal;
@@ -106,7 +106,7 @@ module deconv_lane #(
                 run_count <= run_count + 5'd1;
                 run_offset <= 2'd0;
                 run_select <= run_select << WINDOWS;
-                run_strip <= run_strip + 4'd1;
+                run_strip <= run_strip + 1'b1;
             end else begin
                 run_count <= run_count + 5'd1;
                 run_offset <= run_offset + 2'd1;
@@ -252,7 +252,8 @@ module deconv_lane #(
     function automatic logic signed [14:0] booth_product(input logic [8:0] digits,
                                                          input logic signed [8:0] sample);
         logic signed [9:0]  multiple;
-        logic signed [14:0] part;
+        logic signed [9:0]  part;
+        logic signed [14:0] wide;
         logic        [14:0] carries;
 
         booth_product = '0;
@@ -266,7 +267,8 @@ module deconv_lane #(
                 multiple = '0;
             end
             part = digits[3*i+2] ? ~multiple : multiple;
-            booth_product = booth_product + (part <<< (2*i));
+            wide = {{5{part[9]}}, part};
+            booth_product = booth_product + (wide <<< (2*i));
             carries[2*i] = digits[3*i+2];
         end
         booth_product = booth_product + carries;

@@ -1,30 +1,29 @@
-// Peak finding on the lanes' d values. Every item passes one comparator stage, against its
-// threshold and against the lane's previous item, and the two result bits shift into a
-// register of N places per lane, so after a trigger's last item every item sits at a fixed
-// place. A strip whose items fall to two lanes is joined by comparing the earlier lane's last
-// value with the first value of the later lane, which that lane holds for the whole trigger.
-// The flags of all 32 strips are valid in the cycle where ready is high.
+// Peak finding on the lanes' d values. Each item is compared with its threshold and with the
+// lane's previous item, and the two result bits shift into a register of N places per lane, so
+// after a trigger's last item every item sits at a fixed place and the flags of all 32 strips
+// are read off in the cycle where ready is high. A strip whose items fall to two lanes is joined
+// by comparing the earlier lane's last value with the later lane's first, which it holds.
 module peak_detect #(
     parameter  int LANES = 4,
     localparam int ITEMS = 96 / LANES
 ) (
-    input  logic              clk,
-    input  logic              rst_n,
-    input  logic [LANES-1:0]  item_first,
-    input  logic [LANES-1:0]  item_last,
+    input  logic                clk,
+    input  logic                rst_n,
+    input  logic [LANES-1:0]    item_first,
+    input  logic [LANES-1:0]    item_last,
     input  logic [2*LANES-1:0]  item_offset,
     input  logic [16*LANES-1:0] item_value,
     input  logic [12*LANES-1:0] item_threshold,
-    output logic              ready,
-    output logic [31:0]       above,
-    output logic [31:0]       hit,
-    output logic [31:0]       pileup
+    output logic                ready,
+    output logic [31:0]         above,
+    output logic [31:0]         hit,
+    output logic [31:0]         pileup
 );
 
-    logic [95:0]           item_over;
-    logic [95:0]           item_compare;
-    logic [16*LANES+15:0]  head_values;
-    logic [LANES-1:0]      lane_join;
+    logic [95:0]          item_over;
+    logic [95:0]          item_compare;
+    logic [16*LANES+15:0] head_values;
+    logic [LANES-1:0]     lane_join;
 
     assign head_values[16*LANES +: 16] = '0;
 

@@ -76,7 +76,7 @@ module slice_regs (
         end
     end
 
-    // Read data, held until the next read; the weights read as 0
+    // Read data, held until the next read (the weights read as 0)
     logic [11:0] read_value;
 
     always_comb begin
