@@ -315,6 +315,18 @@ through a bypass mux placed after the last reset register, so no scan flop
 drives a reset while the chains shift. No chain ends on the first stage of a
 synchronizer.
 
+Size
+----
+
+At the first synthesis the slice came to 19,561 cells at LANES = 4 (flat
+Yosys count with the slow library; 18,710 at 3 lanes and 23,424 at 6) and the
+top's own logic to 5,277 cells in the flow's synthesis, so the block holds
+about 84,000 cells before buffering, against the requirements' estimate of
+85,000. The requirements' 18,000 cells per slice plus about 2,000 for the
+window store and delay line make about 20,000, which LANES = 4 comes nearest.
+The slice holds 7,963 flops, of which the three-window store is 3,840 and the
+capture register and delay line 768.
+
 Floorplan
 ---------
 

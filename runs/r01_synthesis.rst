@@ -20,10 +20,28 @@ and the delay line, capture and read registers another 1,024. The top is
 smaller than estimated, since its FIFOs are small and the event buffer is in
 SRAM. Both stay under the locked ceilings (36,000 and 26,000).
 
-LANES stays at 4. The lanes and their muxes are a small part of the slice,
-so 3 or 6 lanes move the count by only a few percent (see the slice's RTL
-build at the other lane counts), and neither brings it near 18,000; 4 keeps
-every lane on its own SRAM and its own eight strips.
+The slice was also built at the other lane counts. Flat Yosys counts with
+the slow library (SRAMs and 82 clock gates included), and the same RTL
+through the ORFS speed script, which adds its buffering:
+
+=====  ======================  ==========  ============
+LANES  Yosys synth, abc        flip-flops  ORFS script
+=====  ======================  ==========  ============
+3      18,710                  7,801       20,144
+4      19,561                  7,963       21,181
+6      23,424                  8,633       26,026
+=====  ======================  ==========  ============
+
+The requirements' 18,000 cells plus the review's window store and delay line
+(about 2,000) make about 20,000, and LANES = 4 comes nearest (19,561). The
+store has a third window (second review, case 15), which adds about 1,300
+cells at every lane count and leaves the choice unchanged. At LANES = 4 every
+lane also stays on its own SRAM and its own eight strips. The split at
+LANES = 4 is: lanes 4 x 2,258, window store 3,863, cluster FIFO 2,486,
+registers 1,092, cluster finder 863, peak detection 791.
+
+The flow's own synthesis (25,511 cells) counts 1,735 ABC buffers and maps
+for delay, so it is higher than the flat count.
 
 The strip pitch was then set at 69.6 um, where the architecture had assumed
 58 um, so that a slice at 53% utilisation keeps the block near 6:1
