@@ -385,6 +385,31 @@ from the periphery along the south edge, and those feed points are the IR
 sources. The static drop limit of 3% is shared as 2% for the top and 1% for
 the slice, because the two levels' drops add.
 
+Margins
+-------
+
+SRAM read. The 512x64 SRAM gives read data 6.31 to 6.73 ns after its clock at
+the slow corner, so of the 8.32 ns period, less 0.25 ns of uncertainty and the
+5% late derate, only about 1 ns is left for the wire and the setup of the
+register that takes the data. That register therefore sits at the macro
+pins, and the SRAM clock pins may be clocked a little early. The placed slice
+(run r02) has no path from an SRAM among its worst, and the slice RTL's own
+placed check gave +0.68 ns on this path. The two-port SRAM of the event
+buffer is alike (6.62 ns), and the placed top gave +0.99 ns for it.
+
+Broadcast to the end slices. The ``seq_`` and ``cfg_`` registers sit in the
+band near the centre, about 3 mm of wire from the end slices' pins. We
+allowed about 4.5 ns for 3 mm of buffered wire at the slow corner (an
+estimate, not a measurement), so the slice budget leaves the top 6.8 ns of
+the period for this path and takes only 1.3 ns itself (pin buffer, short wire
+and setup next to the pin). The placed top (run r03) met setup with these
+budgets, with wires estimated from placement.
+
+Band height. The band holds the two two-port SRAMs (219.77 um high) against
+its north side, and below them a strip for the port registers, the clock root
+and the south pins. 300 um leaves about 80 um for that strip and places the
+top's own 0.14 mm2 of cells (run r03) around the SRAMs.
+
 Port budgets of the slice
 -------------------------
 
