@@ -26,16 +26,19 @@ lanes), because the window of the measurement included the first interval,
 in which the second header waits for the first event's trailer (42 cycles).
 Measured from the second header on, the rate is 23.95 cycles.
 
-Coverage and mutants (``--only coverage,mutants``):
+Coverage and mutants (``--only coverage,mutants``), first on the top and then
+on the final RTL (commit 1e3f7a7) at both levels, where the slice's mutants
+are drawn from the slice's own modules:
 
-=====================  ==========  =========
-figure                 first run   now
-=====================  ==========  =========
-lines covered          98.7%       .
-branches covered       98.5%       .
-mutants, all           25 of 30    27 of 30
-mutants, control       16 of 20    18 of 20
-=====================  ==========  =========
+================  ===============  ==============  ================
+figure            first run (top)  top, final RTL  slice, final RTL
+================  ===============  ==============  ================
+lines covered     98.7%            98.7%           100%
+branches covered  98.5%            98.8%           100%
+mutants, all      25 of 30         27 of 30 (90%)  28 of 30 (93.3%)
+mutants, control  16 of 20         18 of 20 (90%)  14 of 20 (70%)
+bench run time    16.2 s           15.0 s          13.4 s
+================  ===============  ==============  ================
 
 The survivors led to three better tests: the ``stall`` case now fills the
 event buffer with events whose clusters join across slice edges and drains it
@@ -59,5 +62,15 @@ SymbiYosys) passes: no word is lost, repeated or reordered, the four-word
 buffer never overflows, and every word is delivered within 63 cycles while
 the merge reads. The same proof with five credits in the slice fails with a
 counterexample at step 7.
+
+The slice's control mutants stand exactly at the bar (14 of 20). Its six
+control survivors are in the lanes' run counter and first-item flag, which
+decide when a lane reads a strip's pedestal and threshold and the weights.
+Reading the RTL, they appear to change only which value a strip takes when a
+register write meets a running trigger, where the specification allows the
+old or the new one, so no test may depend on it. This was read, not proved.
+Its two other survivors are the delay line's missing reset (as at the top)
+and an inverted clock on one window row's clock gate, which the bench did not
+catch and which is the next test to write.
 
 Not run yet: gate-level simulation, equivalence and the checks after layout.

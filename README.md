@@ -37,8 +37,8 @@ work (see Open items).
 | sustained workload at 510 crossings | no accept lost | dropped_triggers 0 | r04 |
 | largest trigger latency | 12.7 us (509 crossings) | 510 crossings (12.72 us) | r04 |
 | read launch, empty trigger FIFO | at most 5 cycles | 3 or 4 cycles (test=latency) | r04 |
-| RTL coverage | 90% lines and branches | 98.7% lines, 98.5% branches | r04 |
-| mutants | 85% all, 70% control | 90% and 90% | r04 |
+| RTL coverage | 90% lines and branches | top 98.7% / 98.8%, slice 100% / 100% | r04 |
+| mutants | 85% all, 70% control | top 90% / 90%, slice 93.3% / 70% | r04 |
 | static IR drop | 3% (2% top, 1% slice) | not run yet | open |
 | flat timing, both corners and modes | no violation | not run yet | open |
 
