@@ -194,3 +194,6 @@ clean:
 
 # Scan shift and four-state reset simulations
 include flow/checks.mk
+
+# Top: clock tree, routing, fill and GDS
+include flow/core_route.mk

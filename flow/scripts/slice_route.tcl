@@ -41,6 +41,12 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# The north SRAMs block Metal1 to Metal4, so every sample bit leaves the
+# pin corridor above them sideways on Metal3 and Metal5. With the settings'
+# 0.5 on Metal3, global routing overflowed in 2,198 places there, with 0.1
+# in none.
+set_global_routing_layer_adjustment Metal3 0.1
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
 
@@ -75,7 +81,7 @@ check_supplies
 
 # Detailed route
 
-set route_options [list -output_drc $::env(REPORT_DIR)/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+set route_options [list -output_drc $::env(REPORT_DIR)/route_drc.rpt \
   -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_options
 

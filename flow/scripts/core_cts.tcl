@@ -1,0 +1,378 @@
+# dbt_core clock trees and the repairs that follow them
+source flow/settings.tcl
+source flow/scripts/libraries.tcl
+set_thread_count $::env(THREADS)
+
+read_db $::env(IN_DB)
+read_libraries {slow fast} $::env(MACROS) $::env(BLOCK_LIBS)
+source $platform_dir/setRC.tcl
+read_constraints $::env(SDC)
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set block [ord::get_db_block]
+
+# Trunk geometry
+
+# Every stage of the trunk is one sg13g2_buf_16 driving the same length of
+# wire, so the slices' H-tree and the top's own branch track each other
+# across corners. The stage length divides the distance from the root to a
+# branch point, and the branch point to a slice pin is half that distance.
+set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+set stages_to_branch 8
+
+# A leg from a branch point to a slice runs back over the trunk, and the
+# balancing chains run out and back, so every run gets a row of its own,
+# all below the band SRAMs' keep-out.
+set chain_y {8.0 15.0}
+set register_tap_y 22.0
+set gate_tap_y 30.0
+set tree_trunk_y 38.0
+set tree_leg_y 45.0
+
+set slice_pins {}
+for {set index 0} {$index < 4} {incr index} {
+  set iterm [[$block findInst u_slice$index] findITerm clk_core]
+  lappend slice_pins $iterm
+  set pin_x($index) [expr {[[$iterm getBBox] xCenter] / 1000.0}]
+  set pin_y($index) [expr {[[$iterm getBBox] yMin] / 1000.0}]
+}
+set root_x [expr {($pin_x(1) + $pin_x(2)) / 2}]
+set branch_x(west) [expr {($pin_x(0) + $pin_x(1)) / 2}]
+set branch_x(east) [expr {($pin_x(2) + $pin_x(3)) / 2}]
+set stage_length [expr {($root_x - $branch_x(west)) / $stages_to_branch}]
+set stages_to_pin [expr {$stages_to_branch / 2}]
+foreach {side index} {west 0 west 1 east 2 east 3} {
+  if {abs(abs($pin_x($index) - $branch_x($side)) - $stages_to_pin * $stage_length) > 0.01} {
+    error "the slice clock pins are not evenly spaced, so the tree can't be balanced"
+  }
+}
+puts [format "trunk stage %.1f um; root at x %.1f, branch points at x %.1f and %.1f" $stage_length $root_x $branch_x(west) $branch_x(east)]
+
+# The row under a point, by its lower edge at or below y
+proc row_at {x y} {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$x * 1000 < [$box xMin] || $x * 1000 > [$box xMax] || [$box yMin] > $y * 1000} continue
+    if {$best eq "" || [$box yMin] > [[$best getBBox] yMin]} { set best $row }
+  }
+  if {$best eq ""} { error "no row under ($x, $y)" }
+  return $best
+}
+
+# One trunk buffer centred on x in the row at y, driven by a net; returns
+# the new net that it drives. A buffer whose wire runs east is mirrored, so
+# that its pins sit as a westward one's do and both ways get equal wire.
+proc trunk_stage {name x y input {heading west}} {
+  global block trunk_master site_width
+  set row [row_at $x $y]
+  set origin [lindex [$row getOrigin] 0]
+  set left [expr {$x * 1000 - [$trunk_master getWidth] / 2.0}]
+  set step [expr {round($site_width * 1000)}]
+  set inst [odb::dbInst_create $block $trunk_master $name]
+  set orient [$row getOrient]
+  if {$heading eq "east"} {
+    set orient [dict get {R0 MY MX R180} $orient]
+  }
+  $inst setOrient $orient
+  $inst setLocation [expr {$origin + $step * round(($left - $origin) / $step)}] [lindex [$row getOrigin] 1]
+  $inst setPlacementStatus FIRM
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block clknet_$name]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  return $output
+}
+
+# Sinks
+
+set clock_net [$block findNet clk_core]
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {$iterm ni $slice_pins} { lappend sinks $iterm }
+}
+puts "clk_core: [llength $slice_pins] slice pins and [llength $sinks] other sinks"
+
+# H-tree to the slice pins
+
+# The last buffer of each leg sits in the band's top row right under the
+# slice pin, so the pin's own load sees no long wire.
+set root_net [trunk_stage clktree_root $root_x $tree_trunk_y $clock_net]
+foreach side {west east} sign {-1 1} {
+  set net $root_net
+  for {set step 1} {$step <= $stages_to_branch} {incr step} {
+    set net [trunk_stage clktree_${side}_$step [expr {$root_x + $sign * $step * $stage_length}] $tree_trunk_y $net $side]
+  }
+  set branch_net($side) $net
+}
+foreach {side index} {west 0 west 1 east 2 east 3} {
+  set sign [expr {$pin_x($index) < $branch_x($side) ? -1 : 1}]
+  set heading [expr {$sign < 0 ? "west" : "east"}]
+  set net $branch_net($side)
+  for {set step 1} {$step <= $stages_to_pin} {incr step} {
+    set net [trunk_stage clktree_slice${index}_$step [expr {$branch_x($side) + $sign * $step * $stage_length}] $tree_leg_y $net $heading]
+  }
+  set leg_net $net
+  set net [trunk_stage clktree_slice${index}_pin $pin_x($index) [expr {$pin_y($index) - 0.1}] $leg_net]
+  set iterm [[$block findInst u_slice$index] findITerm clk_core]
+  $iterm disconnect
+  $iterm connect $net
+
+  # The slice's reset distribution register is fenced beside this buffer,
+  # 3 mm from the band's middle for the end slices. It takes its clock from
+  # a buffer of its own on the same leg, with its slice, so that the band's
+  # tree stays in the middle and the slice pin's net holds the pin alone.
+  set reset_x [expr {$pin_x($index) - [$trunk_master getWidth] / 1000.0 - 2 * $site_width}]
+  set reset_net [trunk_stage clktree_slice${index}_reset $reset_x [expr {$pin_y($index) - 0.1}] $leg_net]
+  foreach inst [[$block findGroup slice${index}_reset] getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] ne $clock_net} continue
+    set sinks [lsearch -all -inline -not -exact $sinks $clock_pin]
+    $clock_pin disconnect
+    $clock_pin connect $reset_net
+    puts "[$inst getName] clocked with u_slice$index"
+  }
+}
+
+# The top's own branch
+
+# Two taps at the root carry the top's sinks: one for the flops and the
+# SRAMs, one for the clock gates. Each gets its own chain of trunk stages
+# once the leaf trees are built and measured. Until then the root drives
+# them directly.
+set register_tap [trunk_stage clktop_registers $root_x $register_tap_y $root_net]
+set gate_tap [trunk_stage clktop_gates $root_x $gate_tap_y $root_net]
+set gates {}
+foreach iterm $sinks {
+  $iterm disconnect
+  if {[string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]} {
+    $iterm connect $gate_tap
+    lappend gates [$iterm getInst]
+  } else {
+    $iterm connect $register_tap
+  }
+}
+puts "[llength $gates] clock gates and [expr {[llength $sinks] - [llength $gates]}] flops and SRAM pins on the band's taps"
+
+# Leaf trees
+
+# Only the tap nets, the gated clocks and hclk get trees, so the trunk
+# stays as built. The fanout limit of 8 holds on clock nets too, and the
+# dummy loads are left out because the builder finds no master for them on
+# this kit.
+set leaf_nets [list [$register_tap getName] [$gate_tap getName] hclk]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+repair_clock_inverters
+clock_tree_synthesis -clk_nets [join $leaf_nets] -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 200 -no_obstruction_aware -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+report_cts
+
+# Clock figures
+
+# Latest rising clock arrival at a pin in one corner, in ns
+proc clock_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set arrival 0.0
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[lindex [$path tag] 1] eq $corner} {
+      set arrival [expr {max($arrival, [$path arrival] * 1e9)}]
+    }
+  }
+  $paths finish
+  return $arrival
+}
+
+# The slice's Liberty gives the latency from its clock pin to its
+# registers as the earliest and the latest tree path. We aim the top's
+# registers at the middle of the two.
+proc slice_latency {corner} {
+  set file [open [dict get $::env(BLOCK_LIBS) $corner]]
+  set text [read $file]
+  close $file
+  foreach bound {min max} {
+    if {![regexp "timing_type : ${bound}_clock_tree_path\\s*;\\s*cell_rise\\(scalar\\)\\s*\\S\\s*values\\(\"(\[-0-9.eE\]+)\"\\)" $text -> value($bound)]} {
+      error "the $corner slice view gives no $bound clock tree path"
+    }
+  }
+  puts [format "%s slice view: clock tree path %.3f to %.3f ns" $corner $value(min) $value(max)]
+  return [expr {($value(min) + $value(max)) / 2}]
+}
+
+proc spread {values} {
+  return [format "%.3f to %.3f ns, skew %.3f ns" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+    [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+}
+
+proc report_clock_figures {} {
+  foreach corner {slow fast} {
+    set pins [lmap index {0 1 2 3} {clock_arrival [get_pins u_slice$index/clk_core] $corner}]
+    puts [format "%s: slice clock pins %s ns" $corner [join [lmap value $pins {format %.3f $value}] ", "]]
+    set band {}
+    set resets {}
+    set ahb {}
+    foreach clock {clk_core hclk} {
+      foreach cell [all_registers -clock $clock -cells] {
+        if {![string match sg13g2_* [get_property $cell ref_name]]} continue
+        set arrival [clock_arrival [get_pins -of_objects $cell -filter "name == CLK"] $corner]
+        if {$clock eq "hclk"} {
+          lappend ahb $arrival
+        } elseif {[[sta::sta_to_db_inst $cell] getGroup] ne "NULL"} {
+          lappend resets $arrival
+        } else {
+          lappend band $arrival
+        }
+      }
+    }
+    puts [format "%s: top clk_core registers mean %.3f ns; in the band %s" $corner [mean_clock_arrival clk_core $corner] [spread $band]]
+    puts [format "%s: slice reset registers %s" $corner [spread $resets]]
+    set srams [get_pins -of_objects [get_cells -filter "ref_name == $::band_sram" *] -filter "name == A_CLK || name == B_CLK"]
+    puts [format "%s: band SRAM clock pins %s" $corner [spread [lmap pin $srams {clock_arrival $pin $corner}]]]
+    puts [format "%s: hclk registers %s" $corner [spread $ahb]]
+  }
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Balancing stages
+
+# Clock pins below a net, through the tree's buffers
+proc tree_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend found {*}[tree_sinks [[$inst findITerm X] getNet]]
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc mean_arrival {iterms corner} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [clock_arrival [get_pins [$iterm getName]] $corner]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+# A chain of trunk stages from the root to a tap: out along one row and
+# back along the next, ending where it started. It holds an odd count of
+# stages, rounded up, because a tap that comes early costs hold repair on
+# every sample port.
+proc balance_chain {name stages sign rows tap} {
+  global root_net root_x stage_length block
+  set room [expr {int(min($root_x, [[$block getDieArea] xMax] / 1000.0 - $root_x) / $stage_length) - 1}]
+  set out [expr {min($room, int(ceil(($stages + 1) / 2.0)))}]
+  if {$out < ceil(($stages + 1) / 2.0)} {
+    puts [format "%s needs %.1f stages and gets %d, so its flops stay early" $name $stages [expr {2 * $out - 1}]]
+  }
+  if {$out < 1} return
+  set inst [[$tap getFirstOutput] getInst]
+  [$inst findITerm A] disconnect
+  set net $root_net
+  for {set step 1} {$step < 2 * $out} {incr step} {
+    set offset [expr {$step <= $out ? $step : 2 * $out - $step}]
+    set heading [expr {($sign < 0) == ($step <= $out) ? "west" : "east"}]
+    set net [trunk_stage ${name}_$step [expr {$root_x + $sign * $offset * $stage_length}] [lindex $rows [expr {$step > $out}]] $net $heading]
+  }
+  [$inst findITerm A] connect $net
+  puts "$name: [expr {2 * $out - 1}] stages"
+}
+
+# The top's flops should see the clock when the slices' flops do, at the
+# slice pin plus the slice's own tree. Flops behind a gate see a short tree,
+# the gate and a second tree, the free ones one deep tree, so each tap gets
+# its own count of stages.
+set flops {}
+foreach iterm [tree_sinks $register_tap] {
+  if {![[[$iterm getInst] getMaster] isBlock]} { lappend flops $iterm }
+}
+set gated {}
+foreach gate $gates {
+  lappend gated {*}[tree_sinks [[$gate findITerm GCLK] getNet]]
+}
+foreach corner {slow fast} {
+  set stage_delay($corner) [expr {([clock_arrival [get_pins clktree_west_$stages_to_branch/A] $corner] \
+    - [clock_arrival [get_pins clktree_west_1/A] $corner]) / ($stages_to_branch - 1)}]
+  set target($corner) [expr {[mean_arrival [lmap index {0 1 2 3} {[$block findInst u_slice$index] findITerm clk_core}] $corner] \
+    + [slice_latency $corner]}]
+  set flop_stages($corner) [expr {($target($corner) - [mean_arrival $flops $corner]) / $stage_delay($corner)}]
+  set gate_stages($corner) [expr {($target($corner) - [mean_arrival $gated $corner]) / $stage_delay($corner)}]
+  puts [format "%s: trunk stage %.3f ns, top flops aimed at %.3f ns, %.1f stages short, gated flops %.1f stages short" \
+    $corner $stage_delay($corner) $target($corner) $flop_stages($corner) $gate_stages($corner)]
+}
+balance_chain clktop_flops [expr {($flop_stages(slow) + $flop_stages(fast)) / 2}] -1 $chain_y $register_tap
+balance_chain clktop_gated [expr {($gate_stages(slow) + $gate_stages(fast)) / 2}] 1 $chain_y $gate_tap
+
+estimate_parasitics -placement
+report_clock_figures
+
+# Legalise around the trunk, which keeps its places.
+detailed_placement
+check_placement -verbose
+
+# Repairs
+
+# Port budgets move to the mean arrival of the finished tree. The SDC is
+# read once more only, because OpenSTA can't replace an input delay that
+# has a reference pin.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+check_constraints
+
+# Scan shift paths get their hold repair in functional timing, so the
+# scan enable and the test mode stay free here.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# Every south port meets a buffer. The samples can't: their ports lie on
+# the slices' own sample pins, over the slices, where no row is left, and
+# a repair buffer on them would land in the band 1.2 mm away. They stay
+# untouched through every repair.
+set_dont_touch [get_nets fe_sample*]
+buffer_ports -inputs -outputs
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+repair_design -slew_margin 20 -cap_margin 20
+estimate_parasitics -placement
+repair_setup
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+
+# supplies of the new cells
+global_connect
+check_supplies
+
+# Timing and clock figures
+
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 3
+report_checks -path_delay min -scenes slow -format full_clock_expanded -digits 3
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 3
+foreach corner {slow fast} {
+  set setup [tcl::mathfunc::min {*}[lmap path [find_timing_paths -scenes $corner -path_delay max] {get_property $path slack}]]
+  set hold [tcl::mathfunc::min {*}[lmap path [find_timing_paths -scenes $corner -path_delay min] {get_property $path slack}]]
+  puts [format "%s: worst setup %.3f ns, worst hold %.3f ns" $corner $setup $hold]
+}
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_figures
+report_design_area
+
+write_db $::env(OUT_DB)

@@ -1,0 +1,129 @@
+# dbt_core global and detailed routing, with antenna repair
+source flow/settings.tcl
+source flow/scripts/libraries.tcl
+set_thread_count $::env(THREADS)
+
+read_db $::env(IN_DB)
+read_libraries {slow fast} $::env(MACROS) $::env(BLOCK_LIBS)
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set block [ord::get_db_block]
+
+# Diodes at the slice edges
+
+# The slice's abstract carries no antenna figures, so the checker can't
+# see a gate behind a slice input, nor count a slice output as a diode. An
+# sg13g2_antennanp goes into the band below each slice input that a band
+# cell drives, and beside each band gate that a slice output drives. Inputs
+# fed straight from a port or from the next slice have no band wire.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set band_top [expr {[[[$block findInst u_slice0] getBBox] yMin] - 2 * [$diode getHeight]}]
+set places {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dbt_slice"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set band_cells [lmap other [$net getITerms] {expr {[[[$other getInst] getMaster] isBlock] ? [continue] : $other}}]
+    if {[$iterm isInputSignal] && [llength $band_cells]} {
+      lappend places [list $net [[$iterm getBBox] xCenter] $band_top]
+    } elseif {[$iterm isOutputSignal]} {
+      foreach other $band_cells {
+        if {[$other isInputSignal]} {
+          lappend places [list $net {*}[[$other getInst] getLocation]]
+        }
+      }
+    }
+  }
+}
+set index 0
+foreach place $places {
+  lassign $place net x y
+  set inst [odb::dbInst_create $block $diode antenna_slice_$index]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  incr index
+}
+puts "$index diodes at the slice edges"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Global route
+
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# Repair on the routed estimate, with the moved nets routed again. The
+# sample nets stay untouched, as at the tree stage.
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_setup
+repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair_timing.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+foreach corner {slow fast} {
+  set setup [tcl::mathfunc::min {*}[lmap path [find_timing_paths -scenes $corner -path_delay max] {get_property $path slack}]]
+  set hold [tcl::mathfunc::min {*}[lmap path [find_timing_paths -scenes $corner -path_delay min] {get_property $path slack}]]
+  puts [format "%s after global route: worst setup %.3f ns, worst hold %.3f ns" $corner $setup $hold]
+}
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# Antennas before detailed routing
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+global_connect
+check_supplies
+
+# GLOBAL_ONLY stops a trial run here, to judge it before detailed routing.
+if {[info exists ::env(GLOBAL_ONLY)]} {
+  write_db $::env(OUT_DB)
+  exit
+}
+
+# Detailed route
+
+set route_options [list -output_drc $::env(REPORT_DIR)/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+  -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_options
+
+# Each repair round runs the router again on what moved.
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1
+  global_connect
+  detailed_route {*}$route_options
+}
+check_antennas -report_file $::env(REPORT_DIR)/antennas.rpt
+
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+report_design_area
+
+write_db $::env(OUT_DB)
