@@ -17,9 +17,12 @@ SRAMs.
 the datapath in the channel between them.*
 
 **Status: not signed off.** Both levels are synthesized and placed on the
-designed floorplan, and the RTL passes its testbench, coverage and mutant
-checks. Clock trees, routing, GDS and the full sign-off runs are the next
-work (see Open items).
+designed floorplan, the RTL passes its testbench, coverage and mutant checks,
+and the gate-level simulation of both synthesized netlists passes. The top's
+clock tree is built, but its global routing overflows around the band's
+SRAMs (run r05), and the slice's routing is not finished, so there is no GDS
+and the layout, timing and deck checks of `signoff` cannot run yet. Every
+miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -40,6 +43,7 @@ work (see Open items).
 | RTL coverage | 90% lines and branches | top 98.7% / 98.8%, slice 100% / 100% | r04 |
 | mutants | 85% all, 70% control | top 90% / 90%, slice 93.3% / 70% | r04 |
 | static IR drop | 3% (2% top, 1% slice) | not run yet | open |
+| top global route | no overflow | 52,881 (failed) | r05 |
 | flat timing, both corners and modes | no violation | not run yet | open |
 
 Figures from a placed design are estimates: clocks are ideal and wires are
@@ -57,13 +61,15 @@ The test command, which CI runs on every landing (`.ci/run`):
     make ci
 
 It runs `signoff` (lock, design, bench, coverage and mutants) at both levels,
-the formal proof of the slice-to-merge credit link, and the slice flow
-through global placement with the floorplan check and `signoff run --early`
-on both levels.
+the formal proof of the slice-to-merge credit link, the slice flow through
+global placement with the floorplan check and `signoff run --early` on both
+levels, and the four-state reset simulation.
 
 Other targets: `make place-slice`, `make abstract-slice`, `make place-core`,
-`make check-floorplan`, `make check-floorplan-selftest`, `make early`,
-`make images`. Build output goes to `build/`. Stages rerun when the content
+`make cts-core`, `make route-core`, `make check-floorplan`,
+`make check-floorplan-selftest`, `make early`, `make images`, `make formal`,
+`make scan-sim`, `make reset-sim`. Each of the project's own checks has a
+`-selftest` target that passes only when the check fails on a bad input. Build output goes to `build/`. Stages rerun when the content
 of their inputs changes.
 
 ## Layout of the repository
@@ -84,9 +90,12 @@ of their inputs changes.
 
 ## Open items
 
-- Clock trees of both levels (the H-tree of the band), routing, fill, GDS and
-  the partition's final abstract.
-- The full `signoff run` at both levels, flat timing across the hierarchy,
-  the budget record with the revised slice budgets, IR drop, TM2.bR spacing,
-  the scan-shift and four-state reset simulations.
+- Band floorplan: global routing of the top overflows (52,881 after 52
+  iterations) around the two-port SRAMs at the band centre; the end slices'
+  tied edge inputs cannot be reached; the sample ports have no room for port
+  buffers (run r05).
+- Slice clock tree and routing, fill, GDS and the final abstract.
+- The whole `signoff run` at both levels after routing, flat timing across
+  the hierarchy, the budget record with the revised slice budgets, IR drop,
+  TM2.bR spacing, and the scan-shift simulation on the final netlists.
 - RTL freeze has not been declared.
