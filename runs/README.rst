@@ -14,6 +14,7 @@ r02  dbt_slice floorplan, scan and placement  detailed place         +0.425  0  
 r03  dbt_core with four slice abstracts       detailed place         +0.121  0       -0.270 / -0.132   .         .    core 13.15 mm2, own cells 0.140 mm2
 r04  function sign-off of the RTL             RTL                    .       .       .                 .         .    .
 r05  dbt_core clock tree and global route     global route (failed)  -0.101  -0.451  +0.202 / +0.050   52,881    .    .
+r06  whole sign-off runs, both levels         placement / tree       .       .       .                 .         .    .
 ===  =======================================  =====================  ======  ======  ================  ========  ===  =================================================================
 
 Overflow is that of global routing and DRC that of detailed routing; a
