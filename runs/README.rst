@@ -6,16 +6,17 @@ corner (hold also at the fast corner where given), in ns. Placed figures use
 ideal clocks and placement wire estimates. Each run has a record beside this
 table.
 
-===  =======================================  =====================  ======  ======  ================  ========  ===  =================================================================
-run  what                                     stage reached          WNS     TNS     hold slow / fast  overflow  DRC  area
-===  =======================================  =====================  ======  ======  ================  ========  ===  =================================================================
-r01  first synthesis of both levels, sizing   synthesis              .       .       .                 .         .    slice 1.150 mm2 (25,511 cells), top's own 0.405 mm2 (5,277 cells)
-r02  dbt_slice floorplan, scan and placement  detailed place         +0.425  0       -0.564 / -0.236   .         .    core 2.603 mm2, cells 0.699 mm2, 50.3%
-r03  dbt_core with four slice abstracts       detailed place         +0.121  0       -0.270 / -0.132   .         .    core 13.15 mm2, own cells 0.140 mm2
-r04  function sign-off of the RTL             RTL                    .       .       .                 .         .    .
-r05  dbt_core clock tree and global route     global route (failed)  -0.101  -0.451  +0.202 / +0.050   52,881    .    .
-r06  whole sign-off runs, both levels         placement / tree       .       .       .                 .         .    .
-===  =======================================  =====================  ======  ======  ================  ========  ===  =================================================================
+===  =======================================  =====================  ======  ======  ======================  ========  ===  =================================================================
+run  what                                     stage reached          WNS     TNS     hold slow / fast        overflow  DRC  area
+===  =======================================  =====================  ======  ======  ======================  ========  ===  =================================================================
+r01  first synthesis of both levels, sizing   synthesis              .       .       .                       .         .    slice 1.150 mm2 (25,511 cells), top's own 0.405 mm2 (5,277 cells)
+r02  dbt_slice floorplan, scan and placement  detailed place         +0.425  0       -0.564 / -0.236         .         .    core 2.603 mm2, cells 0.699 mm2, 50.3%
+r03  dbt_core with four slice abstracts       detailed place         +0.121  0       -0.270 / -0.132         .         .    core 13.15 mm2, own cells 0.140 mm2
+r04  function sign-off of the RTL             RTL                    .       .       .                       .         .    .
+r05  dbt_core clock tree and global route     global route (failed)  -0.101  -0.451  +0.202 / +0.050         52,881    .    .
+r06  whole sign-off runs, both levels         placement / tree       .       .       .                       .         .    .
+r07  dbt_slice clock tree and global route    global route           +0.072  .       -0.158 (before repair)  0         .    .
+===  =======================================  =====================  ======  ======  ======================  ========  ===  =================================================================
 
 Overflow is that of global routing and DRC that of detailed routing; a
 blank means the run did not reach that stage. r05's timing rests on

@@ -10,30 +10,6 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-set block [ord::get_db_block]
-
-# Diodes at the inputs
-
-# The slice's abstract carries no antenna figures, so the top's wires
-# reach the input buffers unseen by its antenna check. A diode beside each
-# input buffer protects the gate whatever the top routes to the pin.
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set index 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
-  foreach iterm [[$bterm getNet] getITerms] {
-    lassign [[$iterm getInst] getLocation] x y
-    set inst [odb::dbInst_create $block $diode antenna_input_$index]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect [$bterm getNet]
-    incr index
-  }
-}
-puts "$index input diodes"
-global_connect
-detailed_placement
-check_placement -verbose
 
 # Global route
 
@@ -42,11 +18,13 @@ foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The north SRAMs block Metal1 to Metal4, so every sample bit leaves the
-# pin corridor above them sideways on Metal3 and Metal5. With the settings'
-# 0.5 on Metal3, global routing overflowed in 2,198 places there, with 0.1
-# in none.
-set_global_routing_layer_adjustment Metal3 0.1
+# Metal3 and Metal5 keep their full capacity. The north SRAMs block
+# Metal1 to Metal4, so every net that leaves the pin corridor above them
+# runs sideways on these two layers to a gap, and at the settings' 0.5 and
+# 0.15 global routing overflowed there in over 2,000 gcells.
+set_global_routing_layer_adjustment Metal3 0.0
+set_global_routing_layer_adjustment Metal5 0.0
+
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
 
