@@ -20,7 +20,8 @@ the datapath in the channel between them.*
 designed floorplan, the RTL passes its testbench, coverage and mutant checks,
 and the gate-level simulation of both synthesized netlists passes. The top's
 clock tree is built, but its global routing overflows around the band's
-SRAMs (run r05), and the slice's routing is not finished, so there is no GDS
+SRAMs (run r05), and the slice's routing is not finished (its global route
+has no overflow, run r07), so there is no GDS
 and the layout, timing and deck checks of `signoff` cannot run yet. Every
 miss is listed in `signoff/pending`.
 
@@ -44,6 +45,7 @@ miss is listed in `signoff/pending`.
 | mutants | 85% all, 70% control | top 90% / 90%, slice 93.3% / 70% | r04 |
 | static IR drop | 3% (2% top, 1% slice) | not run yet | open |
 | top global route | no overflow | 52,881 (failed) | r05 |
+| slice global route | no overflow | 0, setup +0.072 ns after repair | r07 |
 | flat timing, both corners and modes | no violation | not run yet | open |
 
 Figures from a placed design are estimates: clocks are ideal and wires are
