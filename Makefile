@@ -25,9 +25,15 @@ SLICE_SDC := constraints/dbt_slice.func.sdc constraints/dbt_slice.budget.tcl
 CORE_SDC := constraints/dbt_core.func.sdc
 SLICE_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist
 CORE_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist
-SLICE_LIBS := $(SLICE)/dbt_slice_slow.lib $(SLICE)/dbt_slice_fast.lib
-SLICE_VIEWS := $(SLICE)/dbt_slice.lef $(SLICE_LIBS)
-BLOCK_LIBS := slow $(SLICE)/dbt_slice_slow.lib fast $(SLICE)/dbt_slice_fast.lib
+
+# The top reads the routed slice's views. SLICE_VIEW_DIR=$(SLICE) gives the
+# placed slice's views instead, for early work on the top.
+SLICE_VIEW_DIR ?= $(SLICE)/routed
+SLICE_LEF := $(SLICE_VIEW_DIR)/dbt_slice.lef
+SLICE_LIBS := $(SLICE_VIEW_DIR)/dbt_slice_slow.lib $(SLICE_VIEW_DIR)/dbt_slice_fast.lib
+SLICE_VIEWS := $(SLICE_LEF) $(SLICE_LIBS)
+BLOCK_LIBS := slow $(SLICE_VIEW_DIR)/dbt_slice_slow.lib fast $(SLICE_VIEW_DIR)/dbt_slice_fast.lib
+PLACED_SLICE_VIEWS := $(SLICE)/dbt_slice.lef $(SLICE)/dbt_slice_slow.lib $(SLICE)/dbt_slice_fast.lib
 
 # A stage reruns when the content of its inputs changes, not their dates:
 # its stamp holds the inputs' hash and is rewritten only when that moves.
@@ -88,7 +94,7 @@ $(foreach corner,slow fast,$(eval $(call stage,$(SLICE)/dbt_slice_$(corner).lib,
 synth-slice: $(SLICE)/1_synth.v
 floorplan-slice: $(SLICE)/2_pdn.odb
 place-slice: $(SLICE)/3_place.odb
-abstract-slice: $(SLICE_VIEWS)
+abstract-slice: $(PLACED_SLICE_VIEWS)
 
 # dbt_core, with the slice as a black box in synthesis and its abstract after
 
@@ -100,7 +106,7 @@ $(eval $(call stage,$(CORE)/1_synth.v,flow/dbt_core/config.mk flow/scripts/strip
   python3 flow/scripts/strip_block_parameters.py dbt_slice $(CORE)/1_synth.v))
 
 $(eval $(call stage,$(CORE)/2_floorplan.odb,$(CORE)/1_synth.v $(SLICE_VIEWS) flow/scripts/core_floorplan.tcl $(COMMON) $(CORE_SDC),2_floorplan.log,\
-  THREADS=$(THREADS) NETLIST=$(CORE)/1_synth.v OUT_DB=$(CORE)/2_floorplan.odb BLOCK_LEF=$(SLICE)/dbt_slice.lef \
+  THREADS=$(THREADS) NETLIST=$(CORE)/1_synth.v OUT_DB=$(CORE)/2_floorplan.odb BLOCK_LEF=$(SLICE_LEF) \
     BLOCK_LIBS="$(BLOCK_LIBS)" $(OPENROAD) flow/scripts/core_floorplan.tcl))
 
 $(eval $(call stage,$(CORE)/2_scan.odb,$(CORE)/2_floorplan.odb $(SLICE_LIBS) flow/scripts/scan_insert.tcl $(COMMON) $(CORE_SDC),2_scan.log,\
@@ -140,7 +146,7 @@ $(SLICE)/placed.png: $(SLICE)/3_place.odb flow/scripts/layout_image.py
 # klayout finds relative LEF and GDS paths from the DEF's folder.
 $(CORE)/placed.png: $(CORE)/3_place.odb $(SLICE)/placed.png flow/scripts/layout_image.py
 	$(KLAYOUT_IMAGE) -rd layout=$(CORE)/3_place.def -rd out=$@ \
-	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(CORE_MACROS).lef $(CURDIR)/$(SLICE)/dbt_slice.lef" \
+	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(CORE_MACROS).lef $(CURDIR)/$(SLICE_LEF)" \
 	  -rd gds="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(CORE_MACROS).gds $(CURDIR)/$(SLICE)/placed_view.gds"
 
 images: $(SLICE)/placed.png $(CORE)/placed.png
@@ -197,3 +203,6 @@ include flow/checks.mk
 
 # Top: clock tree, routing, fill and GDS
 include flow/core_route.mk
+
+# Slice: clock tree, routing, fill, GDS and routed views
+include flow/slice_route.mk

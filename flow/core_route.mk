@@ -21,10 +21,10 @@ $(CORE)/6_final.def: $(CORE)/6_final.odb
 
 # The technology file names its LEFs from the DEF's folder, or the GDS
 # loses its vias with only a warning.
-$(CORE)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt $(SLICE)/dbt_slice.lef
+$(CORE)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt $(SLICE_LEF)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir $(@D) \
 	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(CORE_MACROS).lef \
-	    $(SLICE)/dbt_slice.lef \
+	    $(SLICE_LEF) \
 	  --map-files $(PLATFORM_DIR)/sg13g2.map
 
 # The slice goes in from its own GDS once that is built. Until then its

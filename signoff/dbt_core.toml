@@ -22,9 +22,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "dbt_slice"
-lef = "build/dbt_slice/dbt_slice.lef"
+lef = "build/dbt_slice/routed/dbt_slice.lef"
 gds = "build/dbt_slice/6_final.gds"
-lib = { slow = "build/dbt_slice/dbt_slice_slow.lib", typical = "build/dbt_slice/dbt_slice_typ.lib", fast = "build/dbt_slice/dbt_slice_fast.lib" }
+lib = { slow = "build/dbt_slice/routed/dbt_slice_slow.lib", typical = "build/dbt_slice/routed/dbt_slice_typ.lib", fast = "build/dbt_slice/routed/dbt_slice_fast.lib" }
 
 # Scan data in functional mode, where the chains hold still
 [[timing.port]]

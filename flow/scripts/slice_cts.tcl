@@ -60,14 +60,15 @@ puts "[llength $strays] sinks on branch nets buffered"
 # SRAMs a little early
 
 # The read path from an SRAM to its data registers is the longest in the
-# slice, and its inputs need 0.36 ns of hold at the fast corner. Each SRAM
-# clock is therefore taken from the branch that reaches about 0.4 ns before
-# the registers' mean arrival at the slow corner, through a buffer of its
-# own beside the pin.
+# slice, and its data inputs need about 1 ns of hold at the slow corner
+# (0.36 ns at the fast one) against a setup time below zero. Each SRAM
+# clock is therefore taken from the branch that reaches 1.1 ns before the
+# registers' mean arrival at the slow corner, through a buffer of its own
+# beside the pin. The wire to that buffer gives back about 0.4 ns.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 set mean [mean_clock_arrival clk_core slow]
-set sram_lead 0.4
+set sram_lead 1.1
 set sources {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $::env(MACROS)} continue
@@ -135,6 +136,7 @@ repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
 repair_setup
 repair_timing -hold -hold_margin 0.05
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 
 # Legalising the hold buffers moved the reset tree's cells by up to

@@ -10,6 +10,19 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 check_constraints
 
+# Antennas
+
+# The route stage stops after four repair rounds. A net still over the
+# ratio gets one more round here, with a margin, ahead of the fill.
+if {[check_antennas]} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  global_connect
+  detailed_route -output_drc $::env(REPORT_DIR)/final_route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+if {[check_antennas -report_file $::env(REPORT_DIR)/final_antennas.rpt]} {
+  puts "antenna violations remain, see $::env(REPORT_DIR)/final_antennas.rpt"
+}
+
 # Fill
 
 # Plain fill cells only, because the kit's decap cells break M1.b beside
@@ -30,6 +43,10 @@ write_def $::env(OUT_DEF)
 # each corner with its own RC.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(OUT_SPEF)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(OUT_SPEF)
+}
 report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 3
 report_checks -path_delay min -scenes slow -format full_clock_expanded -digits 3
 report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 3

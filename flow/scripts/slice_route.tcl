@@ -32,15 +32,23 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Repair on the routed estimate, with the moved nets routed again
-repair_design -slew_margin 20 -cap_margin 20
+# Repair on the routed estimate, with the moved nets routed again. Nets
+# from the pin corridor round the SRAMs to their data pins reached 0.99 ns
+# of slew at sign-off against the pins' 0.6 ns, so long wires are split.
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 400
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair_design.rpt
 
+# Sign-off reads the slow corner with 12% more wire capacitance than this
+# estimate, and the first routed run missed recovery on the reset tree by
+# 0.1 ns and hold at the SRAM inputs there. Both get a wider margin here,
+# and slew is repaired once more after the hold cells.
 estimate_parasitics -global_routing
 repair_setup
-repair_timing -hold -hold_margin 0.05
+repair_timing -setup -setup_margin 0.3 -skip_buffering
+repair_timing -hold -hold_margin 0.1
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 400
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair_timing.rpt
@@ -64,8 +72,8 @@ set route_options [list -output_drc $::env(REPORT_DIR)/route_drc.rpt \
 detailed_route {*}$route_options
 
 # Each repair round runs the router again on what moved.
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 1
+for {set round 1} {$round <= 4 && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
   global_connect
   detailed_route {*}$route_options
 }

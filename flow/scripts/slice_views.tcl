@@ -14,8 +14,7 @@ set ::clock_tree_built 1
 read_constraints constraints/dbt_slice.func.sdc
 
 # The arcs carry the slice's own clock tree on extracted wires.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_spef $::env(SPEF)
 write_timing_model -library_name dbt_slice_$corner -cell_name dbt_slice $::env(OUT_LIB)
 
 # TopMetal1 holds only the supply straps, which are pins, so its
