@@ -206,3 +206,56 @@ include flow/core_route.mk
 
 # Slice: clock tree, routing, fill, GDS and routed views
 include flow/slice_route.mk
+
+# Own sign-off checks: flat timing, budget record, utilisation and channels,
+# TM2.bR spacing and the IR sum
+-include flow/signoff_checks.mk
+
+# Whole sign-off
+
+# Both levels from the checkout to GDS, the sign-off command at each level,
+# then our own checks on the final databases. Every step runs even when an
+# earlier one fails, and the target fails unless every level says SIGNOFF
+# PASS and every own check passes.
+SIGNOFF_OUT := build/signoff
+SIGNOFF_THREADS ?= 4
+
+.PHONY: signoff handoff
+signoff:
+	@mkdir -p $(SIGNOFF_OUT); status=0; \
+	$(MAKE) gds-slice views-slice || status=1; \
+	$(MAKE) gds-core || status=1; \
+	for level in dbt_slice dbt_core; do \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level -j $(SIGNOFF_THREADS) 2>&1 | tee $(SIGNOFF_OUT)/$$level.log; \
+	  tail -1 $(SIGNOFF_OUT)/$$level.log | grep -q "SIGNOFF PASS" || status=1; \
+	done; \
+	$(MAKE) scan-sim SCAN_SLICE_DB=$(SLICE)/6_final.odb SCAN_CORE_DB=$(CORE)/6_final.odb || status=1; \
+	$(MAKE) reset-sim || status=1; \
+	$(MAKE) own-checks SLICE_SIGNOFF_OUT=$(SIGNOFF_OUT)/dbt_slice CORE_SIGNOFF_OUT=$(SIGNOFF_OUT)/dbt_core || status=1; \
+	if [ $$status -eq 0 ]; then echo "PASS signoff"; else echo "FAIL signoff"; fi; \
+	exit $$status
+
+# Hand-off views
+
+# What chip integration takes: both GDS files, the slice abstract, the
+# constraints with the budgets, the final netlists and the parasitics that
+# sign-off extracted, and the flat timing reports with the budget record.
+# It needs a whole sign-off run first.
+HANDOFF := build/handoff
+handoff:
+	@for file in $(SIGNOFF_OUT)/dbt_slice/layout/final.v $(SIGNOFF_OUT)/dbt_core/layout/final.v \
+	  $(SLICE)/6_final.gds $(CORE)/6_final.gds build/checks/budget_record.rst; do \
+	  test -f $$file || { echo "FAIL handoff: $$file missing, run make signoff first"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dbt_slice $(HANDOFF)/dbt_core $(HANDOFF)/timing
+	cp $(SLICE)/6_final.gds $(SLICE)/routed/dbt_slice.lef $(SLICE)/routed/dbt_slice_*.lib $(HANDOFF)/dbt_slice/
+	cp $(SIGNOFF_OUT)/dbt_slice/layout/final.v $(HANDOFF)/dbt_slice/dbt_slice.v
+	for spef in $(SIGNOFF_OUT)/dbt_slice/parasitics/*.spef; do cp $$spef $(HANDOFF)/dbt_slice/dbt_slice_$$(basename $$spef); done
+	cp constraints/dbt_slice.*.sdc constraints/dbt_slice.budget*.tcl $(HANDOFF)/dbt_slice/
+	cp $(CORE)/6_final.gds $(HANDOFF)/dbt_core/
+	cp $(SIGNOFF_OUT)/dbt_core/layout/final.v $(HANDOFF)/dbt_core/dbt_core.v
+	for spef in $(SIGNOFF_OUT)/dbt_core/parasitics/*.spef; do cp $$spef $(HANDOFF)/dbt_core/dbt_core_$$(basename $$spef); done
+	cp constraints/dbt_core.*.sdc $(HANDOFF)/dbt_core/
+	cp -r build/checks/flat build/checks/budget_record.rst $(HANDOFF)/timing/
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
+	@echo "hand-off views in $(HANDOFF)"
