@@ -211,6 +211,25 @@ def trigger_clusters(window_rows, config):
     return find_clusters([t[1] for t in table], [t[2] for t in table], [t[3] for t in table])
 
 
+def meeting_clusters(window_rows, first, second):
+    """Clusters of a trigger that a register write meets, where each strip may take either value.
+
+    The outcome is fixed only when it is the same for every choice, so the hit and pile-up
+    flags must agree, and an above flag that differs must not be a halo of a cluster.
+    """
+    table_first = strip_table(window_rows, first)
+    table_second = strip_table(window_rows, second)
+    hit = [t[2] for t in table_first]
+    for strip, (one, other) in enumerate(zip(table_first, table_second)):
+        if one[2:] != other[2:]:
+            raise ScenarioError(f"strip {strip} is hit or piled up with only one of the values")
+        if one[1] != other[1] and any(0 <= n < STRIPS and hit[n] for n in (strip - 1, strip + 1)):
+            raise ScenarioError(f"a halo next to strip {strip} depends on which value it takes")
+    clusters = trigger_clusters(window_rows, first)
+    assert clusters == trigger_clusters(window_rows, second)
+    return clusters
+
+
 # Slice cluster words and the merge, kept apart from find_clusters as a cross-check
 
 @dataclass(frozen=True)
@@ -397,12 +416,16 @@ class CoreInput:
     strobe_aligns: list
     accepts: list
     counter_resets: list
+    # (cycle, kind, index, value), with True added for a write that meets a trigger on purpose
     config_writes: list
     links: list
     rows: dict
     drain: int = 60000
     latency_margin: int = 200
     config_margin: int = 200
+    meeting_lead: int = 60
+    # False while the rows are not planned yet, so a met trigger takes the value of its lane start
+    meeting_check: bool = True
     allow_capture_accepts: bool = False
 
 
@@ -577,7 +600,7 @@ class CoreModel:
                 config=Config(), latency_changed=-10 ** 9, datapath_changed=-10 ** 9,
                 captures_done=0, captures_loaded=0, crossing=0, fifo=deque(), unread=deque(),
                 first_read_pending=[], rewrite_pending=[], sequence=None, windows={},
-                last_start=-10 ** 9,
+                last_start=-10 ** 9, meeting_before={},
                 credits=TRIGGER_CREDITS, event_number=0, pending_drops=0, delayed=None,
                 pending={})
             pipeline.reset()
@@ -606,7 +629,11 @@ class CoreModel:
                 rows = [self.row(j) for j in trigger.window_rows]
                 config = state["config"]
                 trigger.config = config.copy()
-                clusters = trigger_clusters(rows, config)
+                trigger.meeting = meeting_config(edge)
+                if trigger.meeting is None or not stim.meeting_check:
+                    clusters = trigger_clusters(rows, config)
+                else:
+                    clusters = meeting_clusters(rows, config, trigger.meeting)
                 streams = slice_streams(rows, config)
                 if merge_slices(streams) != clusters:
                     raise AssertionError(f"slice words of the accept at {trigger.accept} merge wrongly")
@@ -616,6 +643,25 @@ class CoreModel:
             trigger.words = event_words(trigger.crossing, trigger.event, trigger.dropped,
                                         trigger.overwritten, trigger.unfilled, clusters)
             pipeline.add(trigger, edge + variant.pipeline.word_delay, slice_ops if credit else [], credit)
+
+        # A write that meets a trigger on purpose: the other value that the trigger may take
+        meetings = [(w[0], w[1:4]) for w in config_writes if len(w) > 4 and w[4]]
+
+        def meeting_config(edge):
+            near = [(cycle, change) for cycle, change in meetings
+                    if cycle - stim.meeting_lead <= edge <= cycle + stim.config_margin]
+            if not near:
+                return None
+            if len(near) > 1:
+                raise ScenarioError(f"lane start at {edge} meets more than one register write")
+            cycle, change = near[0]
+            if cycle <= edge:
+                if cycle not in state["meeting_before"]:
+                    raise ScenarioError(f"lane start at {edge}: the write at {cycle} met is before a reset")
+                return state["meeting_before"][cycle]
+            other = state["config"].copy()
+            apply_change(other, change)
+            return other
 
         def start_lanes(edge):
             fifo = state["fifo"]
@@ -664,7 +710,7 @@ class CoreModel:
                 dropped_count=state["pending_drops"], phase=phase_history[edge],
                 read_start=None, first_read=None, last_read=None, read_data=[None] * 5,
                 started=None, skip=False, words=None, clusters=None, window_rows=None,
-                config=None, sent=None, epoch=epoch.index, rewrite=None)
+                config=None, meeting=None, sent=None, epoch=epoch.index, rewrite=None)
             state["event_number"] = (state["event_number"] + 1) % EVENT_WRAP
             state["pending_drops"] = 0
             state["fifo"].append(trigger)
@@ -703,11 +749,16 @@ class CoreModel:
             # Register writes from the AHB side
             config = state["config"]
             while config_index < len(config_writes) and config_writes[config_index][0] <= edge:
-                cycle, kind, index, value = config_writes[config_index]
+                cycle, kind, index, value = config_writes[config_index][:4]
+                meets = len(config_writes[config_index]) > 4 and config_writes[config_index][4]
+                if meets:
+                    if kind == "latency":
+                        raise ScenarioError(f"LATENCY write at {cycle} marked as meeting a trigger")
+                    state["meeting_before"][cycle] = config.copy()
                 apply_change(config, (kind, index, value))
                 if kind == "latency":
                     state["latency_changed"] = cycle
-                else:
+                elif not meets:
                     state["datapath_changed"] = cycle
                     if result.lane_starts and cycle - result.lane_starts[-1] < 60:
                         raise ScenarioError(f"configuration write at {cycle} while lanes run")

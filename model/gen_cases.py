@@ -21,9 +21,9 @@ from dbt_model import (  # noqa: E402
     CROSSING_WRAP, LANES, MARKER, PEDESTAL_BASE, REG_ACCEPTS, REG_DROPPED,
     REG_INFO, REG_LATENCY, REG_LOST, REG_WEIGHTS, STRIPS, THRESHOLD_BASE,
     WINDOWS, Config, CoreInput, CoreModel, PipelineParams, ScenarioError, Variant,
-    apply_change, baseline, baseline_row, crrc_shape, crrc_weights, decode_events,
+    apply_change, baseline, baseline_row, crrc_shape, crrc_weights, decode_events, deconvolve,
     fast_schedule, find_clusters, monte_carlo_loss, random_accepts, register_access,
-    trigger_clusters, weights_of, weights_register)
+    strip_flags, trigger_clusters, weights_of, weights_register)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_DIR = os.path.join(ROOT, "tests", "cases")
@@ -79,6 +79,7 @@ class Access:
         self.expected = 0
         self.check = False
         self.status = None
+        self.meets = False
 
 
 class Case:
@@ -134,6 +135,12 @@ class Case:
 
     def read(self, cycle, address, size=2):
         return self.access(cycle, address, False, 0, size)
+
+    def meeting_write(self, cycle, address, data):
+        """A register write timed to land while the lanes run."""
+        access = self.write(cycle, address, data)
+        access.meets = True
+        return access
 
     def sequence(self, cycle, items):
         for item in items:
@@ -243,7 +250,7 @@ def register_pass(case):
         if access.write:
             if change is not None:
                 apply_change(config, change)
-                writes.append((access.cycle,) + change)
+                writes.append((access.cycle,) + change + ((True,) if access.meets else ()))
         elif not error:
             access.check = True
             access.expected = data
@@ -275,11 +282,11 @@ def fill_status(case, values):
 
 # Model runs
 
-def core_input(case, writes, rows):
+def core_input(case, writes, rows, planned=True):
     return CoreInput(end=case.end, core_resets=case.core_resets, strobe_aligns=case.strobe_aligns,
                      accepts=sorted(case.accepts), counter_resets=case.counter_resets,
                      config_writes=writes, links=case.links, rows=rows,
-                     allow_capture_accepts=case.allow_capture_accepts)
+                     allow_capture_accepts=case.allow_capture_accepts, meeting_check=planned)
 
 
 def accept_windows(result):
@@ -298,7 +305,7 @@ def accept_windows(result):
 def run_case(case, planner):
     writes = register_pass(case)
     case.writes = writes
-    first = CoreModel(core_input(case, writes, {})).run()
+    first = CoreModel(core_input(case, writes, {}, planned=False)).run()
     case.windows = accept_windows(first)
     planner(case, first)
     rows = case.materialize()
@@ -484,7 +491,7 @@ def config_at(case, cycle):
     config = Config()
     for write in case.writes:
         if start <= write[0] <= cycle:
-            apply_change(config, write[1:])
+            apply_change(config, write[1:4])
     return config
 
 
@@ -508,7 +515,11 @@ def self_check(case, nominal, words):
             rows = [case.rows.get(j) or baseline_row(j) for j in trigger.window_rows]
             config = config_at(case, trigger.accept)
             assert config.latency == trigger.L
-            check_event_against_rows(event, rows, config)
+            if trigger.meeting is None:
+                check_event_against_rows(event, rows, config)
+            else:
+                check_event_against_rows(event, rows, trigger.config)
+                check_event_against_rows(event, rows, trigger.meeting)
             planted = case.planted.get(trigger.accept)
             if planted is not None:
                 assert event["clusters"] == planted, (f"{case.name}: accept at {trigger.accept} gives "
@@ -1344,6 +1355,12 @@ def case_clusters():
     return case, nominal, words
 
 
+MEETING_WEIGHT = 16
+MEETING_TRIGGERS = 9
+MEETING_SPACING = 250
+MEETING_DELAY = 2
+
+
 def case_regs():
     case = Case("regs", 17)
     rng = case.rng
@@ -1409,9 +1426,20 @@ def case_regs():
         items += [("r", PEDESTAL_BASE + 4 * strip), ("r", THRESHOLD_BASE + 4 * strip)]
     cycle = case.sequence(cycle, items)
     triggers = [case.accept(case.not_capture(cycle + 300 + 500 * k)) for k in range(3)]
-    cycle = triggers[-1] + 600
+
+    # WEIGHTS writes that land while the lanes run, turn by turn from w1 alone to w3 alone
+    # and back. The triggers are 250 cycles apart, so the bench's hclk drifts against the
+    # crossings and the write lands on each of the three items of a strip in some trigger.
+    swap_weights = (weights_register(MEETING_WEIGHT, 0, 0), weights_register(0, 0, MEETING_WEIGHT))
+    cycle = case.sequence(triggers[-1] + 400, [("w", REG_WEIGHTS, swap_weights[0])])
+    met = [case.accept(case.not_capture(cycle + 300 + MEETING_SPACING * k)) for k in range(MEETING_TRIGGERS)]
+    cycle = met[-1] + 600
     case.sequence(cycle, [("r", REG_ACCEPTS), ("r", REG_DROPPED), ("r", REG_LOST), ("r", REG_INFO)])
     case.end = cycle + 400
+    timing_run = CoreModel(core_input(case, register_pass(case), {}, planned=False)).run()
+    lane_starts = {t.accept: t.started for t in timing_run.epochs[0].triggers}
+    for index, accept in enumerate(met):
+        case.meeting_write(lane_starts[accept] + MEETING_DELAY, REG_WEIGHTS, swap_weights[1 - index % 2])
 
     config = Config(40, weights_register(*weights))
     for strip in range(STRIPS):
@@ -1449,8 +1477,40 @@ def case_regs():
                     case.set_exact(j, strip, value)
                 kinds[strip] = "hit"
             case.planted[cycle] = planned_clusters(kinds)
+        # d rises with the first weights and falls with the second, so no strip is hit with
+        # either. A lane that changes weights between the items of a strip finds it hit.
+        for index, cycle in enumerate(met):
+            window = case.windows[cycle]
+            for strip in every:
+                p, t = config.pedestal[strip], config.threshold[strip]
+                middle = t // MEETING_WEIGHT + 2
+                outer = middle + 12
+                shape = (outer, middle, 0, middle, outer) if index % 2 == 0 else (0, middle, outer, middle, 0)
+                for j, value in zip(window, shape):
+                    case.set_exact(j, strip, value + p)
+            case.planted[cycle] = []
 
     nominal, results, words = run_case(case, planner)
+
+    def meeting(case, nominal, segments):
+        """No strip is hit with either weights, and every strip is hit when they change inside it."""
+        by_accept = {t.accept: t for t in nominal.epochs[0].triggers}
+        for index, cycle in enumerate(met):
+            trigger = by_accept[cycle]
+            assert trigger.meeting is not None, f"regs: no write meets the trigger of the accept at {cycle}"
+            old, new = trigger.config, trigger.meeting
+            assert (old.weights, new.weights) == (swap_weights[index % 2], swap_weights[1 - index % 2])
+            assert not trigger.clusters
+            rows = [case.rows[j] for j in trigger.window_rows]
+            for strip in every:
+                raw = [row[strip] for row in rows]
+                before = deconvolve(raw, old.pedestal[strip], weights_of(old.weights))
+                after = deconvolve(raw, new.pedestal[strip], weights_of(new.weights))
+                for split in (1, 2):
+                    mixed = before[:split] + after[split:]
+                    assert strip_flags(mixed, old.threshold[strip])[1], (
+                        f"regs: strip {strip} of the accept at {cycle} is not hit with mixed weights")
+    case.checks.append(meeting)
 
     def proof(case, nominal, segments):
         by_accept = {t.accept: t for t in nominal.epochs[0].triggers}
@@ -1484,7 +1544,8 @@ def case_regs():
     case.meta += [("accepts", len(case.accepts)), ("events", len(epoch.triggers)),
                   ("lost", sum(t.unfilled or t.overwritten for t in epoch.triggers)),
                   ("dropped", 0), ("ahb_accesses", len(case.accesses)),
-                  ("ahb_errors", sum(a.error for a in case.accesses))]
+                  ("ahb_errors", sum(a.error for a in case.accesses)),
+                  ("meeting_triggers", len(met)), ("meeting_write_after_lane_start", MEETING_DELAY)]
     return case, nominal, words
 
 
