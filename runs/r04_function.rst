@@ -63,14 +63,29 @@ buffer never overflows, and every word is delivered within 63 cycles while
 the merge reads. The same proof with five credits in the slice fails with a
 counterexample at step 7.
 
-The slice's control mutants stand exactly at the bar (14 of 20). Its six
-control survivors are in the lanes' run counter and first-item flag, which
-decide when a lane reads a strip's pedestal and threshold and the weights.
-Reading the RTL, they appear to change only which value a strip takes when a
-register write meets a running trigger, where the specification allows the
-old or the new one, so no test may depend on it. This was read, not proved.
-Its two other survivors are the delay line's missing reset (as at the top)
-and an inverted clock on one window row's clock gate, which the bench did not
-catch and which is the next test to write.
+The slice's control mutants stood exactly at the bar (14 of 20). Three of
+its six control survivors made a lane reload its weights on every item
+instead of once per trigger. They are now caught by ``test=regs``, which
+writes WEIGHTS two cycles after the lane start of nine triggers, with window
+data shaped so that a strip hits only if it mixes the old and the new
+weights. The specification allows either value for a whole strip, never a
+mix. With that case the slice stands at 17 of 20 control mutants (85%, same
+30 + 20 mutants drawn) and the top at 18 of 20, unchanged.
+
+The five left, from reading the RTL and from hand-built copies of each
+mutant that pass all 12 runs (which supports the reading but is not a
+proof):
+
+- ``write_delay`` ``oldest`` without reset: the reset value reaches only
+  row 509, which only ``unfilled`` windows read, and their words are dropped.
+- An inverted clock on one window row's clock gate: the row loads the same
+  data half a cycle early, and the lanes never read a row in the cycle in
+  which it is filled.
+- Two ``run_count != LAST_COUNT`` stuck-at-1 mutants in the lane's pedestal
+  load: the extra load comes after the last item has taken its pedestal,
+  and the next start reloads it before its first item.
+- Lane 3's ``run_active`` without reset: a reset during a trigger leaves a
+  pass on an empty select, which the next real pass overwrites before it is
+  read.
 
 Not run yet: gate-level simulation, equivalence and the checks after layout.
