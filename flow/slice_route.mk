@@ -13,11 +13,18 @@ $(eval $(call stage,$(SLICE)/5_route.odb,$(SLICE)/4_cts.odb flow/scripts/slice_r
   THREADS=$(THREADS) IN_DB=$(SLICE)/4_cts.odb OUT_DB=$(SLICE)/5_route.odb MACROS=$(SLICE_MACROS) \
     SDC=constraints/dbt_slice.func.sdc REPORT_DIR=$(SLICE)/reports $(OPENROAD) flow/scripts/slice_route.tcl))
 
-$(eval $(call stage,$(SLICE)/6_final.odb,$(SLICE)/5_route.odb flow/scripts/slice_finish.tcl $(COMMON) $(SLICE_SDC),6_final.log,\
-  THREADS=$(THREADS) IN_DB=$(SLICE)/5_route.odb OUT_DB=$(SLICE)/6_final.odb OUT_DEF=$(SLICE)/6_final.def OUT_SPEF=$(SLICE)/6_final.spef \
+# Repairs on the routed wires. The first session only extracts them,
+# because a database written after extraction loses the router's patches.
+$(eval $(call stage,$(SLICE)/6_eco.odb,$(SLICE)/5_route.odb flow/scripts/slice_eco.tcl $(COMMON) $(SLICE_SDC),6_eco.log,\
+  THREADS=$(THREADS) IN_DB=$(SLICE)/5_route.odb SPEF=$(SLICE)/5_route.spef $(OPENROAD) flow/scripts/slice_eco.tcl && \
+  THREADS=$(THREADS) IN_DB=$(SLICE)/5_route.odb SPEF=$(SLICE)/5_route.spef OUT_DB=$(SLICE)/6_eco.odb MACROS=$(SLICE_MACROS) \
+    SDC=constraints/dbt_slice.func.sdc REPORT_DIR=$(SLICE)/reports $(OPENROAD) flow/scripts/slice_eco.tcl))
+
+$(eval $(call stage,$(SLICE)/6_final.odb,$(SLICE)/6_eco.odb flow/scripts/slice_finish.tcl $(COMMON) $(SLICE_SDC),6_final.log,\
+  THREADS=$(THREADS) IN_DB=$(SLICE)/6_eco.odb OUT_DB=$(SLICE)/6_final.odb OUT_DEF=$(SLICE)/6_final.def OUT_SPEF=$(SLICE)/6_final.spef \
     REPORT_DIR=$(SLICE)/reports MACROS=$(SLICE_MACROS) SDC=constraints/dbt_slice.func.sdc $(OPENROAD) flow/scripts/slice_finish.tcl))
 
-$(SLICE)/6_final.def $(SLICE)/6_final.spef: $(SLICE)/6_final.odb
+$(SLICE)/6_final.def $(SLICE)/6_final.spef $(SLICE)/6_final_slow.spef $(SLICE)/6_final_fast.spef: $(SLICE)/6_final.odb
 	@test -f $@
 
 # The technology file names its LEFs from the DEF's folder. Streamed from
@@ -42,13 +49,14 @@ $(eval $(call stage,$(SLICE)/routed/dbt_slice.lef,$(SLICE)/6_final.odb $(SLICE)/
     OUT_LEF=$(SLICE)/routed/dbt_slice.lef $(OPENROAD) flow/scripts/slice_views.tcl))
 $(SLICE)/routed/dbt_slice_typ.lib: $(SLICE)/routed/dbt_slice.lef
 	@test -f $@
-$(foreach corner,slow fast,$(eval $(call stage,$(SLICE)/routed/dbt_slice_$(corner).lib,$(SLICE)/6_final.odb $(SLICE)/6_final.spef flow/scripts/slice_views.tcl $(COMMON) $(SLICE_SDC),views_$(corner).log,\
-  THREADS=$(THREADS) IN_DB=$(SLICE)/6_final.odb SPEF=$(SLICE)/6_final.spef CORNER=$(corner) OUT_LIB=$(SLICE)/routed/dbt_slice_$(corner).lib \
+$(foreach corner,slow fast,$(eval $(call stage,$(SLICE)/routed/dbt_slice_$(corner).lib,$(SLICE)/6_final.odb $(SLICE)/6_final_$(corner).spef flow/scripts/slice_views.tcl $(COMMON) $(SLICE_SDC),views_$(corner).log,\
+  THREADS=$(THREADS) IN_DB=$(SLICE)/6_final.odb SPEF=$(SLICE)/6_final_$(corner).spef CORNER=$(corner) OUT_LIB=$(SLICE)/routed/dbt_slice_$(corner).lib \
     $(OPENROAD) flow/scripts/slice_views.tcl)))
 
-.PHONY: cts-slice route-slice final-slice gds-slice views-slice signoff-slice
+.PHONY: cts-slice route-slice eco-slice final-slice gds-slice views-slice signoff-slice
 cts-slice: $(SLICE)/4_cts.odb
 route-slice: $(SLICE)/5_route.odb
+eco-slice: $(SLICE)/6_eco.odb
 final-slice: $(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.spef
 gds-slice: $(SLICE)/6_final.gds
 views-slice: $(SLICE_ROUTED_VIEWS)

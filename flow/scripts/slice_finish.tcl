@@ -39,14 +39,22 @@ write_def $::env(OUT_DEF)
 
 # Routed timing
 
-# One set of extraction rules serves both corners here. Sign-off extracts
-# each corner with its own RC.
+# Sign-off takes the extracted capacitance times 1.12 at the slow corner
+# and 0.88 at the fast one, and so do these reports.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(OUT_SPEF)
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(OUT_SPEF)
+set file [open $::env(OUT_SPEF)]
+set nominal [read $file]
+close $file
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set spef [file rootname $::env(OUT_SPEF)]_$corner.spef
+  set file [open $spef w]
+  puts -nonewline $file [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+  close $file
+  read_spef -corner $corner $spef
 }
+unset nominal
 report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 3
 report_checks -path_delay min -scenes slow -format full_clock_expanded -digits 3
 report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 3
@@ -83,8 +91,11 @@ foreach side {west east} {
     dict lappend edges $side [get_pins -of_objects [get_cells -of_objects [get_property $path startpoint]] -filter "name == CLK"]
   }
 }
+set registers [get_pins -of_objects [all_registers -edge_triggered] -filter "name == CLK"]
 foreach corner {slow fast} {
-  puts [format "%s: register mean %.3f ns" $corner [mean_clock_arrival clk_core $corner]]
+  set arrivals [lmap pin $registers {clock_arrival $pin $corner}]
+  puts [format "%s: register mean %.3f ns, %.3f to %.3f ns over %d registers" $corner \
+    [mean_clock_arrival clk_core $corner] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
   set arrivals {}
   dict for {side pins} $edges {
     foreach pin $pins {

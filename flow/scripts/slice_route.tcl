@@ -32,23 +32,24 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Repair on the routed estimate, with the moved nets routed again. Nets
-# from the pin corridor round the SRAMs to their data pins reached 0.99 ns
-# of slew at sign-off against the pins' 0.6 ns, so long wires are split.
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 400
+# Repair on the routed estimate, with the moved nets routed again. The
+# long nets from the pin corridor round the SRAMs to their data pins are
+# left to the ECO stage, which sees their extracted slew. Splitting every
+# wire over 400 um here took 1,128 buffers, and the incremental global
+# route after them stopped on congestion (GRT-0232) after 95 minutes.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair_design.rpt
 
-# Sign-off reads the slow corner with 12% more wire capacitance than this
-# estimate, and the first routed run missed recovery on the reset tree by
-# 0.1 ns and hold at the SRAM inputs there. Both get a wider margin here,
-# and slew is repaired once more after the hold cells.
+# The first routed run missed recovery on the reset tree by 0.1 ns at
+# sign-off, so setup gets a wide margin by sizing alone. Hold keeps a
+# small margin because the ECO stage repairs it on extracted wires.
 estimate_parasitics -global_routing
 repair_setup
 repair_timing -setup -setup_margin 0.3 -skip_buffering
-repair_timing -hold -hold_margin 0.1
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 400
+repair_timing -hold -hold_margin 0.05
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair_timing.rpt

@@ -13,7 +13,8 @@ set ::abstract_views 1
 set ::clock_tree_built 1
 read_constraints constraints/dbt_slice.func.sdc
 
-# The arcs carry the slice's own clock tree on extracted wires.
+# The arcs carry the slice's own clock tree on extracted wires, with the
+# corner's capacitance scaling as at sign-off.
 read_spef $::env(SPEF)
 write_timing_model -library_name dbt_slice_$corner -cell_name dbt_slice $::env(OUT_LIB)
 
