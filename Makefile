@@ -220,11 +220,12 @@ include flow/slice_route.mk
 SIGNOFF_OUT := build/signoff
 SIGNOFF_THREADS ?= 4
 
-.PHONY: signoff handoff
+.PHONY: signoff handoff power-sources
 signoff:
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
 	$(MAKE) gds-slice views-slice || status=1; \
 	$(MAKE) gds-core || status=1; \
+	$(MAKE) power-sources || status=1; \
 	for level in dbt_slice dbt_core; do \
 	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level -j $(SIGNOFF_THREADS) 2>&1 | tee $(SIGNOFF_OUT)/$$level.log; \
 	  tail -1 $(SIGNOFF_OUT)/$$level.log | grep -q "SIGNOFF PASS" || status=1; \
@@ -234,6 +235,10 @@ signoff:
 	$(MAKE) own-checks SLICE_SIGNOFF_OUT=$(SIGNOFF_OUT)/dbt_slice CORE_SIGNOFF_OUT=$(SIGNOFF_OUT)/dbt_core || status=1; \
 	if [ $$status -eq 0 ]; then echo "PASS signoff"; else echo "FAIL signoff"; fi; \
 	exit $$status
+
+# The top's feed points in its sign-off configuration follow the grid.
+power-sources: $(CORE)/2_pdn.odb
+	python3 flow/scripts/power_sources.py $(CORE)/power_sources.txt $(CORE_SIGNOFF)
 
 # Hand-off views
 

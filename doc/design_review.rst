@@ -117,3 +117,47 @@ Second set of cases
      - serious
      - Saturating count of captures since the core reset; ``unfilled`` when A < L + 3.
      - ``test=unfilled``
+
+Band floorplan change
+---------------------
+
+The event-buffer SRAMs were moved from the band centre to the two branch
+points of the clock tree, and the block gained half a channel at each end
+(run r05 gave the cause). The change was reviewed by a reader who had only
+the requirements and the specification, working cases through the scripts
+and the placed and globally routed top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 8 30 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 18
+     - The half channel at the west end moved every band strap 10 um east, but the feed points in the top's sign-off configuration stayed where they were. None landed on a strap of its own net, and three VDD points fell on VSS channel straps.
+     - serious
+     - The feed points are written into the configuration from the grid stage's own list (``make power-sources``, run by ``make signoff``).
+     - ``signoff`` ir at the top on the routed database
+   * - 19
+     - The end columns are too narrow for a row, so the end slices' tie cells sit in the band's top row and drive about 585 um of wire up the column, unlike what the specification said.
+     - minor
+     - The specification now says where the ties are. The route stage adds an antenna diode to each of the four nets.
+     - top detailed route and antenna check (run r09)
+   * - 20
+     - Each SRAM is clocked from its branch point through a long chain back towards the root, so it shares only the root with its pin registers, and the read path into them came to +0.30 ns at placement against +0.99 ns before.
+     - minor
+     - The specification states the figure. Taking the SRAM's clock from the net of its pin registers' clock gates would share about 2 ns of path and give back about 0.2 ns of derate. That is not done yet.
+     - slow-corner read path into the pin registers with extracted wires (``signoff`` timing at the top)
+   * - 21
+     - The strip under each SRAM is 71.82 um (16 rows), not 80 um. About 230 horizontal tracks on Metal3 and Metal5 under each SRAM and 440 more on Metal5 over it carry the 89 port signals of each end slice.
+     - minor
+     - Figure corrected in the specification.
+     - top global route without overflow (run r09)
+   * - 22
+     - The specification still gave the two macros as 685 um apart and the block as 8888.8 um wide.
+     - minor
+     - Corrected (4454 um, 8908.8 um).
+     - none needed

@@ -9,7 +9,7 @@ registers themselves are in the interface document.
 Outline and pins
 ----------------
 
-The block is 8888.8 um wide and 1479.36 um high (specification, section
+The block is 8908.8 um wide and 1479.36 um high (specification, section
 Floorplan). The 1024 sample pins are on the north edge, one group of eight per
 strip at a pitch of 69.6 um, strip 0 at the west, on Metal2 and Metal4. Every
 other port is on the south edge: the fast commands and the link at the

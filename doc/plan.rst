@@ -246,8 +246,8 @@ are read and dropped) and the trailer into the event buffer, one word per
 cycle while the buffer has room. The buffer is the two two-port SRAMs used as
 one 1024-word FIFO, with even addresses in one macro and odd in the other. Each
 macro's read data is registered at its own pins before the word mux, because
-the two macros' outputs are 685 um apart and the read path has under 1 ns to
-spare at the slow corner. ``link_tx`` keeps two words in a skid buffer, so
+the two macros sit 4454 um apart, under the two branch points of the clock
+tree, and the read path has under 1 ns to spare at the slow corner. ``link_tx`` keeps two words in a skid buffer, so
 ``link_ready``, which arrives 4.2 ns into the cycle, only loads a register.
 
 Throughput
@@ -296,10 +296,15 @@ Clocks, resets and test
 ``clk_core`` enters at the south centre and reaches the four slice clock pins
 through a balanced H-tree in the band, from a root at the centre to two
 branch points between slices 0 and 1 and between slices 2 and 3 and on to the
-four slice pins. The top's own registers and SRAMs hang on a separate branch
-built from the same wire and buffers, balanced to the slices' register
-arrival, so that it tracks the tree across corners. ``hclk`` clocks only the
-AHB slave and its half of the bridge.
+four slice pins. The top's own registers hang on two taps at the root (one
+for the flops, one for the clock gates), each behind a chain of stages built
+from the same wire and buffers as the H-tree, balanced to the slices'
+register arrival, so that they track the tree across corners. Each band
+SRAM takes its clock from the branch point above it, through a chain of the
+same stages aimed at the earliest of the registers that read the SRAM or
+drive its inputs, because the read path wants the SRAM clock early and the
+write inputs need about 1 ns of hold at the slow corner. ``hclk`` clocks
+only the AHB slave and its half of the bridge.
 
 The core reset reaches each slice from a distribution register of its own,
 cleared asynchronously by the raw ``rst_core_n`` and released by the core's
@@ -340,8 +345,8 @@ utilisation needs
 
 ``A_slice = (657,900 x 1.18 + 4 x 150,103) / 0.53 = 2.60 mm2``
 
-The block is four slices and three 20 um channels wide and a slice plus a
-300 um band high. We chose the pitch p so that the block is near 6:1:
+The block is four slices and four 20 um channels wide (three between the
+slices and half a channel at each end) and a slice plus a 300 um band high. We chose the pitch p so that the block is near 6:1:
 
 ================  ===================  ==================
 item              formula              value
@@ -349,9 +354,9 @@ item              formula              value
 strip pitch p     .                    69.6 um
 slice width       32 p - 20            2207.2 um
 slice height      A_slice / width      1179.36 um (312 rows)
-block width       128 p - 20           8888.8 um
+block width       128 p                8908.8 um
 block height      slice + 300          1479.36 um
-aspect ratio      .                    6.01
+aspect ratio      .                    6.02
 ================  ===================  ==================
 
 Two SRAMs side by side need 1569 um, so the slice keeps gaps of 159.4 um at
@@ -366,12 +371,18 @@ port is on the south edge inside the middle gap, and the edge-strip pins are
 on the west and east edges at the height of the channel. Each SRAM has a 5 um
 keep-out.
 
-The two-port SRAMs sit side by side at the centre of the band in R0, 8.4 um
-below the slices, with their pins facing south into the event logic. The band
-below them holds the fast-command, trigger and link registers and the clock
-root, and the block's ports other than the samples are on the south edge.
-Each slice's reset distribution register is fenced under the slice's
-``rst_n`` pin.
+The two-port SRAMs sit against the north side of the band in R0, 8.4 um
+below the slices, with their pins facing south. Each is centred under a
+branch point of the clock H-tree, midway between the clock pins of slices 0
+and 1 and of slices 2 and 3, so it takes its clock from that branch and its
+read data is registered at its own pins. The middle of the band is free of
+macros. It holds the fast-command, trigger, window, merge, event and link
+logic and the clock root, and the block's ports other than the samples are
+on the south edge around the centre. Each slice's reset distribution
+register is fenced under the slice's ``rst_n`` pin. The end slices' outer
+edge inputs are tied by cells in the band's top row, and their nets run
+about 585 um up the half channels at the west and east ends. Without those
+half channels the pins would lie on the die's edge, out of reach.
 
 Power grid
 ----------
@@ -395,7 +406,10 @@ register that takes the data. That register therefore sits at the macro
 pins, and the SRAM clock pins may be clocked a little early. The placed slice
 (run r02) has no path from an SRAM among its worst, and the slice RTL's own
 placed check gave +0.68 ns on this path. The two-port SRAM of the event
-buffer is alike (6.62 ns), and the placed top gave +0.99 ns for it.
+buffer is alike (6.62 ns). The placed top gave +0.99 ns for it with both
+macros at the centre, and +0.30 ns with each macro under its branch point of
+the clock tree, where the macro and its pin registers share only the root of
+the tree.
 
 Broadcast to the end slices. The ``seq_`` and ``cfg_`` registers sit in the
 band near the centre, about 3 mm of wire from the end slices' pins. We
@@ -406,9 +420,11 @@ and setup next to the pin). The placed top (run r03) met setup with these
 budgets, with wires estimated from placement.
 
 Band height. The band holds the two two-port SRAMs (219.77 um high) against
-its north side, and below them a strip for the port registers, the clock root
-and the south pins. 300 um leaves about 80 um for that strip and places the
-top's own 0.14 mm2 of cells (run r03) around the SRAMs.
+its north side, 71.82 um above the south edge, and below them 16 rows for
+their own registers and the H-tree's branches. With both SRAMs at the centre (run r05) the whole band
+logic was packed into that strip, and global routing overflowed over the
+slices. With the SRAMs under the branch points the centre of the band is a
+full 300 um high, and global routing has no overflow (run r09).
 
 Port budgets of the slice
 -------------------------

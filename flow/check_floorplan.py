@@ -433,7 +433,8 @@ def check_core(path, settings):
            and abs(height - number(settings, "block_height")) < TOLERANCE,
            f"{width:.2f} x {height:.2f} um, ratio {width / height:.2f}")
 
-    # four slices in a row against the north edge, slice 0 west, all R0
+    # four slices in a row against the north edge, slice 0 west, all R0,
+    # with an end column at each end of the row
     slices = sorted((inst for inst in macros if inst.getMaster().getName() == "dbt_slice"),
                     key=lambda inst: inst.getBBox().xMin())
     names = [inst.getName() for inst in slices]
@@ -444,21 +445,46 @@ def check_core(path, settings):
     gaps = [box_um(b.getBBox())[0] - box_um(a.getBBox())[2] for a, b in zip(slices, slices[1:])]
     report(f"{prefix} channels", bool(gaps) and all(0 < gap <= SLICE_CHANNEL_LIMIT + TOLERANCE for gap in gaps),
            f"{', '.join(f'{gap:.2f}' for gap in gaps)} um, at most {SLICE_CHANNEL_LIMIT} um")
+    column = number(settings, "end_column")
+    ends = (box_um(slices[0].getBBox())[0] - die[0], die[2] - box_um(slices[-1].getBBox())[2]) if slices else (0.0, 0.0)
+    report(f"{prefix} end columns", bool(slices) and all(abs(end - column) < TOLERANCE for end in ends),
+           f"west {ends[0]:.2f} um, east {ends[1]:.2f} um, settings {column:.2f} um")
 
-    # band SRAMs side by side at the band centre, R0, against the band's north side
+    # Band SRAMs in R0 against the band's north side, each centred under a
+    # branch point of the H-tree (midway between the clock pins of slices 0
+    # and 1, and of slices 2 and 3), and clear of the slices' south pins.
     band_top = min(box_um(inst.getBBox())[1] for inst in slices) if slices else die[3]
     srams = sorted(macros_of(block, BAND_SRAM), key=lambda inst: inst.getBBox().xMin())
-    wrong = [f"{inst.getName()} {inst.getOrient()}" for inst in srams if inst.getOrient() != "R0"]
-    if len(srams) == 2:
-        left, right = box_um(srams[0].getBBox()), box_um(srams[1].getBBox())
-        centre = (left[0] + right[2]) / 2
-        against = all(abs(band_top - number(settings, "macro_keepout") - box[3]) < 4.0 or abs(band_top - box[3]) < 4.0
-                      for box in (left, right))
-        centred = abs(centre - (die[0] + die[2]) / 2) < number(settings, "site_width") * 10
-        detail = f"R0 {not wrong}, centre at {centre:.2f} um, tops at {left[3]:.2f} and {right[3]:.2f} um, band top {band_top:.2f} um"
-        report(f"{prefix} band SRAMs", not wrong and against and centred, detail)
+    if len(srams) != 2 or len(slices) != 4:
+        report(f"{prefix} band SRAMs", False, f"found {len(srams)} of {BAND_SRAM} and {len(slices)} slices, expected 2 and 4")
     else:
-        report(f"{prefix} band SRAMs", False, f"found {len(srams)} of {BAND_SRAM}, expected 2")
+        clock_x = [(box[0] + box[2]) / 2 for box in (box_um(inst.findITerm("clk_core").getBBox()) for inst in slices)]
+        branches = [(clock_x[0] + clock_x[1]) / 2, (clock_x[2] + clock_x[3]) / 2]
+        south_pins = []
+        for inst in slices:
+            bottom = box_um(inst.getBBox())[1]
+            boxes = [box_um(iterm.getBBox()) for iterm in inst.getITerms() if iterm.getSigType() not in ("POWER", "GROUND")]
+            boxes = [box for box in boxes if abs(box[1] - bottom) < TOLERANCE]
+            if boxes:
+                south_pins.append((inst.getName(), min(box[0] for box in boxes), max(box[2] for box in boxes)))
+        problems = []
+        for inst, branch in zip(srams, branches):
+            box = box_um(inst.getBBox())
+            centre = (box[0] + box[2]) / 2
+            if inst.getOrient() != "R0":
+                problems.append(f"{inst.getName()} {inst.getOrient()}")
+            if abs(centre - branch) > number(settings, "site_width"):
+                problems.append(f"{inst.getName()} centred at {centre:.2f} um, branch point {branch:.2f} um")
+            if not (abs(band_top - number(settings, "macro_keepout") - box[3]) < 4.0 or abs(band_top - box[3]) < 4.0):
+                problems.append(f"{inst.getName()} top at {box[3]:.2f} um, band top {band_top:.2f} um")
+            keepout = grow(box, number(settings, "macro_keepout"))
+            for name, low, high in south_pins:
+                if keepout[0] < high and low < keepout[2]:
+                    problems.append(f"{inst.getName()} over the south pins of {name} ({low:.2f} to {high:.2f} um)")
+        centres = ", ".join(f"{(box_um(inst.getBBox())[0] + box_um(inst.getBBox())[2]) / 2:.2f}" for inst in srams)
+        report(f"{prefix} band SRAMs", not problems and len(south_pins) == 4,
+               f"centres at {centres} um, branch points at {branches[0]:.2f} and {branches[1]:.2f} um"
+               + (f"; {'; '.join(problems)}" if problems else ""))
 
     # samples straight above the slices' sample pins, everything else south
     misplaced = []

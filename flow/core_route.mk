@@ -13,7 +13,8 @@ $(eval $(call stage,$(CORE)/5_route.odb,$(CORE)/4_cts.odb $(SLICE_LIBS) flow/scr
     SDC=constraints/dbt_core.func.sdc REPORT_DIR=$(CORE)/reports $(OPENROAD) flow/scripts/core_route.tcl))
 
 $(eval $(call stage,$(CORE)/6_final.odb,$(CORE)/5_route.odb $(SLICE_LIBS) flow/scripts/core_finish.tcl $(COMMON) $(CORE_SDC),6_final.log,\
-  THREADS=$(THREADS) IN_DB=$(CORE)/5_route.odb OUT_DB=$(CORE)/6_final.odb OUT_DEF=$(CORE)/6_final.def MACROS=$(CORE_MACROS) \
+  THREADS=$(THREADS) IN_DB=$(CORE)/5_route.odb OUT_DB=$(CORE)/6_final.odb OUT_DEF=$(CORE)/6_final.def OUT_SPEF=$(CORE)/6_final.spef \
+    MACROS=$(CORE_MACROS) \
     BLOCK_LIBS="$(BLOCK_LIBS)" SDC=constraints/dbt_core.func.sdc $(OPENROAD) flow/scripts/core_finish.tcl))
 
 $(CORE)/6_final.def: $(CORE)/6_final.odb

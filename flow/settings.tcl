@@ -29,8 +29,12 @@ set macro_keepout 5.0
 set side_gap_share 0.25
 
 # top outline
+
+# Half a channel at each end of the row makes the block exactly 128 strip
+# pitches long and leaves room for the end slices' tied edge inputs.
 set band_height 300.0
-set block_width [expr {4 * $slice_width + 3 * $channel_width}]
+set end_column [expr {$channel_width / 2}]
+set block_width [expr {4 * ($slice_width + $channel_width)}]
 set block_height [expr {$slice_height + $band_height}]
 
 # Pins

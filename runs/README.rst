@@ -16,6 +16,8 @@ r04  function sign-off of the RTL             RTL                    .       .  
 r05  dbt_core clock tree and global route     global route (failed)  -0.101  -0.451  +0.202 / +0.050         52,881    .    .
 r06  whole sign-off runs, both levels         placement / tree       .       .       .                       .         .    .
 r07  dbt_slice clock tree and global route    global route           +0.072  .       -0.158 (before repair)  0         .    .
+r08  dbt_slice routing and ECO                GDS, routed views      -0.137  -0.391  +0.156 / +0.018         0         0    cells 0.833 mm2, utilisation 55.5% (34,078 cells)
+r09  dbt_core with the SRAMs at the branches  GDS                    -0.472  -1.425  -0.095 / -0.162         0         0    own cells in the band, block 8908.8 x 1479.36 um
 ===  =======================================  =====================  ======  ======  ======================  ========  ===  =================================================================
 
 Overflow is that of global routing and DRC that of detailed routing; a

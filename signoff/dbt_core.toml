@@ -82,7 +82,8 @@ from = ["u_cfg_bridge.response_data"]
 reason = "held beside the acknowledge; the slave takes it only after its synchronised acknowledge rises"
 
 # Feed points: the south end of every TopMetal1 band and channel strap, where
-# the periphery's supply joins the block (flow/scripts/core_pdn.tcl lists them)
+# the periphery's supply joins the block. The two lines are written by
+# flow/scripts/power_sources.py from the grid stage's list (make power-sources).
 [power]
-sources.VDD = [["TopMetal1", 106.32, 1.00], ["TopMetal1", 245.52, 1.00], ["TopMetal1", 384.72, 1.00], ["TopMetal1", 523.92, 1.00], ["TopMetal1", 663.12, 1.00], ["TopMetal1", 802.32, 1.00], ["TopMetal1", 941.52, 1.00], ["TopMetal1", 1080.72, 1.00], ["TopMetal1", 1219.92, 1.00], ["TopMetal1", 1359.12, 1.00], ["TopMetal1", 1498.32, 1.00], ["TopMetal1", 1637.52, 1.00], ["TopMetal1", 1776.72, 1.00], ["TopMetal1", 1915.92, 1.00], ["TopMetal1", 2055.12, 1.00], ["TopMetal1", 2194.32, 1.00], ["TopMetal1", 2219.20, 1.00], ["TopMetal1", 2333.52, 1.00], ["TopMetal1", 2472.72, 1.00], ["TopMetal1", 2611.92, 1.00], ["TopMetal1", 2751.12, 1.00], ["TopMetal1", 2890.32, 1.00], ["TopMetal1", 3029.52, 1.00], ["TopMetal1", 3168.72, 1.00], ["TopMetal1", 3307.92, 1.00], ["TopMetal1", 3447.12, 1.00], ["TopMetal1", 3586.32, 1.00], ["TopMetal1", 3725.52, 1.00], ["TopMetal1", 3864.72, 1.00], ["TopMetal1", 4003.92, 1.00], ["TopMetal1", 4143.12, 1.00], ["TopMetal1", 4282.32, 1.00], ["TopMetal1", 4421.52, 1.00], ["TopMetal1", 4446.40, 1.00], ["TopMetal1", 4560.72, 1.00], ["TopMetal1", 4699.92, 1.00], ["TopMetal1", 4839.12, 1.00], ["TopMetal1", 4978.32, 1.00], ["TopMetal1", 5117.52, 1.00], ["TopMetal1", 5256.72, 1.00], ["TopMetal1", 5395.92, 1.00], ["TopMetal1", 5535.12, 1.00], ["TopMetal1", 5674.32, 1.00], ["TopMetal1", 5813.52, 1.00], ["TopMetal1", 5952.72, 1.00], ["TopMetal1", 6091.92, 1.00], ["TopMetal1", 6231.12, 1.00], ["TopMetal1", 6370.32, 1.00], ["TopMetal1", 6509.52, 1.00], ["TopMetal1", 6648.72, 1.00], ["TopMetal1", 6673.60, 1.00], ["TopMetal1", 6787.92, 1.00], ["TopMetal1", 6927.12, 1.00], ["TopMetal1", 7066.32, 1.00], ["TopMetal1", 7205.52, 1.00], ["TopMetal1", 7344.72, 1.00], ["TopMetal1", 7483.92, 1.00], ["TopMetal1", 7623.12, 1.00], ["TopMetal1", 7762.32, 1.00], ["TopMetal1", 7901.52, 1.00], ["TopMetal1", 8040.72, 1.00], ["TopMetal1", 8179.92, 1.00], ["TopMetal1", 8319.12, 1.00], ["TopMetal1", 8458.32, 1.00], ["TopMetal1", 8597.52, 1.00], ["TopMetal1", 8736.72, 1.00], ["TopMetal1", 8875.92, 1.00]]
-sources.VSS = [["TopMetal1", 36.72, 1.00], ["TopMetal1", 175.92, 1.00], ["TopMetal1", 315.12, 1.00], ["TopMetal1", 454.32, 1.00], ["TopMetal1", 593.52, 1.00], ["TopMetal1", 732.72, 1.00], ["TopMetal1", 871.92, 1.00], ["TopMetal1", 1011.12, 1.00], ["TopMetal1", 1150.32, 1.00], ["TopMetal1", 1289.52, 1.00], ["TopMetal1", 1428.72, 1.00], ["TopMetal1", 1567.92, 1.00], ["TopMetal1", 1707.12, 1.00], ["TopMetal1", 1846.32, 1.00], ["TopMetal1", 1985.52, 1.00], ["TopMetal1", 2124.72, 1.00], ["TopMetal1", 2209.20, 1.00], ["TopMetal1", 2263.92, 1.00], ["TopMetal1", 2403.12, 1.00], ["TopMetal1", 2542.32, 1.00], ["TopMetal1", 2681.52, 1.00], ["TopMetal1", 2820.72, 1.00], ["TopMetal1", 2959.92, 1.00], ["TopMetal1", 3099.12, 1.00], ["TopMetal1", 3238.32, 1.00], ["TopMetal1", 3377.52, 1.00], ["TopMetal1", 3516.72, 1.00], ["TopMetal1", 3655.92, 1.00], ["TopMetal1", 3795.12, 1.00], ["TopMetal1", 3934.32, 1.00], ["TopMetal1", 4073.52, 1.00], ["TopMetal1", 4212.72, 1.00], ["TopMetal1", 4351.92, 1.00], ["TopMetal1", 4436.40, 1.00], ["TopMetal1", 4491.12, 1.00], ["TopMetal1", 4630.32, 1.00], ["TopMetal1", 4769.52, 1.00], ["TopMetal1", 4908.72, 1.00], ["TopMetal1", 5047.92, 1.00], ["TopMetal1", 5187.12, 1.00], ["TopMetal1", 5326.32, 1.00], ["TopMetal1", 5465.52, 1.00], ["TopMetal1", 5604.72, 1.00], ["TopMetal1", 5743.92, 1.00], ["TopMetal1", 5883.12, 1.00], ["TopMetal1", 6022.32, 1.00], ["TopMetal1", 6161.52, 1.00], ["TopMetal1", 6300.72, 1.00], ["TopMetal1", 6439.92, 1.00], ["TopMetal1", 6579.12, 1.00], ["TopMetal1", 6663.60, 1.00], ["TopMetal1", 6718.32, 1.00], ["TopMetal1", 6857.52, 1.00], ["TopMetal1", 6996.72, 1.00], ["TopMetal1", 7135.92, 1.00], ["TopMetal1", 7275.12, 1.00], ["TopMetal1", 7414.32, 1.00], ["TopMetal1", 7553.52, 1.00], ["TopMetal1", 7692.72, 1.00], ["TopMetal1", 7831.92, 1.00], ["TopMetal1", 7971.12, 1.00], ["TopMetal1", 8110.32, 1.00], ["TopMetal1", 8249.52, 1.00], ["TopMetal1", 8388.72, 1.00], ["TopMetal1", 8527.92, 1.00], ["TopMetal1", 8667.12, 1.00], ["TopMetal1", 8806.32, 1.00]]
+sources.VDD = [["TopMetal1", 116.32, 1.00], ["TopMetal1", 255.52, 1.00], ["TopMetal1", 394.72, 1.00], ["TopMetal1", 533.92, 1.00], ["TopMetal1", 673.12, 1.00], ["TopMetal1", 812.32, 1.00], ["TopMetal1", 951.52, 1.00], ["TopMetal1", 1090.72, 1.00], ["TopMetal1", 1229.92, 1.00], ["TopMetal1", 1369.12, 1.00], ["TopMetal1", 1508.32, 1.00], ["TopMetal1", 1647.52, 1.00], ["TopMetal1", 1786.72, 1.00], ["TopMetal1", 1925.92, 1.00], ["TopMetal1", 2065.12, 1.00], ["TopMetal1", 2204.32, 1.00], ["TopMetal1", 2229.20, 1.00], ["TopMetal1", 2343.52, 1.00], ["TopMetal1", 2482.72, 1.00], ["TopMetal1", 2621.92, 1.00], ["TopMetal1", 2761.12, 1.00], ["TopMetal1", 2900.32, 1.00], ["TopMetal1", 3039.52, 1.00], ["TopMetal1", 3178.72, 1.00], ["TopMetal1", 3317.92, 1.00], ["TopMetal1", 3457.12, 1.00], ["TopMetal1", 3596.32, 1.00], ["TopMetal1", 3735.52, 1.00], ["TopMetal1", 3874.72, 1.00], ["TopMetal1", 4013.92, 1.00], ["TopMetal1", 4153.12, 1.00], ["TopMetal1", 4292.32, 1.00], ["TopMetal1", 4431.52, 1.00], ["TopMetal1", 4456.40, 1.00], ["TopMetal1", 4570.72, 1.00], ["TopMetal1", 4709.92, 1.00], ["TopMetal1", 4849.12, 1.00], ["TopMetal1", 4988.32, 1.00], ["TopMetal1", 5127.52, 1.00], ["TopMetal1", 5266.72, 1.00], ["TopMetal1", 5405.92, 1.00], ["TopMetal1", 5545.12, 1.00], ["TopMetal1", 5684.32, 1.00], ["TopMetal1", 5823.52, 1.00], ["TopMetal1", 5962.72, 1.00], ["TopMetal1", 6101.92, 1.00], ["TopMetal1", 6241.12, 1.00], ["TopMetal1", 6380.32, 1.00], ["TopMetal1", 6519.52, 1.00], ["TopMetal1", 6658.72, 1.00], ["TopMetal1", 6683.60, 1.00], ["TopMetal1", 6797.92, 1.00], ["TopMetal1", 6937.12, 1.00], ["TopMetal1", 7076.32, 1.00], ["TopMetal1", 7215.52, 1.00], ["TopMetal1", 7354.72, 1.00], ["TopMetal1", 7493.92, 1.00], ["TopMetal1", 7633.12, 1.00], ["TopMetal1", 7772.32, 1.00], ["TopMetal1", 7911.52, 1.00], ["TopMetal1", 8050.72, 1.00], ["TopMetal1", 8189.92, 1.00], ["TopMetal1", 8329.12, 1.00], ["TopMetal1", 8468.32, 1.00], ["TopMetal1", 8607.52, 1.00], ["TopMetal1", 8746.72, 1.00], ["TopMetal1", 8885.92, 1.00]]
+sources.VSS = [["TopMetal1", 46.72, 1.00], ["TopMetal1", 185.92, 1.00], ["TopMetal1", 325.12, 1.00], ["TopMetal1", 464.32, 1.00], ["TopMetal1", 603.52, 1.00], ["TopMetal1", 742.72, 1.00], ["TopMetal1", 881.92, 1.00], ["TopMetal1", 1021.12, 1.00], ["TopMetal1", 1160.32, 1.00], ["TopMetal1", 1299.52, 1.00], ["TopMetal1", 1438.72, 1.00], ["TopMetal1", 1577.92, 1.00], ["TopMetal1", 1717.12, 1.00], ["TopMetal1", 1856.32, 1.00], ["TopMetal1", 1995.52, 1.00], ["TopMetal1", 2134.72, 1.00], ["TopMetal1", 2219.20, 1.00], ["TopMetal1", 2273.92, 1.00], ["TopMetal1", 2413.12, 1.00], ["TopMetal1", 2552.32, 1.00], ["TopMetal1", 2691.52, 1.00], ["TopMetal1", 2830.72, 1.00], ["TopMetal1", 2969.92, 1.00], ["TopMetal1", 3109.12, 1.00], ["TopMetal1", 3248.32, 1.00], ["TopMetal1", 3387.52, 1.00], ["TopMetal1", 3526.72, 1.00], ["TopMetal1", 3665.92, 1.00], ["TopMetal1", 3805.12, 1.00], ["TopMetal1", 3944.32, 1.00], ["TopMetal1", 4083.52, 1.00], ["TopMetal1", 4222.72, 1.00], ["TopMetal1", 4361.92, 1.00], ["TopMetal1", 4446.40, 1.00], ["TopMetal1", 4501.12, 1.00], ["TopMetal1", 4640.32, 1.00], ["TopMetal1", 4779.52, 1.00], ["TopMetal1", 4918.72, 1.00], ["TopMetal1", 5057.92, 1.00], ["TopMetal1", 5197.12, 1.00], ["TopMetal1", 5336.32, 1.00], ["TopMetal1", 5475.52, 1.00], ["TopMetal1", 5614.72, 1.00], ["TopMetal1", 5753.92, 1.00], ["TopMetal1", 5893.12, 1.00], ["TopMetal1", 6032.32, 1.00], ["TopMetal1", 6171.52, 1.00], ["TopMetal1", 6310.72, 1.00], ["TopMetal1", 6449.92, 1.00], ["TopMetal1", 6589.12, 1.00], ["TopMetal1", 6673.60, 1.00], ["TopMetal1", 6728.32, 1.00], ["TopMetal1", 6867.52, 1.00], ["TopMetal1", 7006.72, 1.00], ["TopMetal1", 7145.92, 1.00], ["TopMetal1", 7285.12, 1.00], ["TopMetal1", 7424.32, 1.00], ["TopMetal1", 7563.52, 1.00], ["TopMetal1", 7702.72, 1.00], ["TopMetal1", 7841.92, 1.00], ["TopMetal1", 7981.12, 1.00], ["TopMetal1", 8120.32, 1.00], ["TopMetal1", 8259.52, 1.00], ["TopMetal1", 8398.72, 1.00], ["TopMetal1", 8537.92, 1.00], ["TopMetal1", 8677.12, 1.00], ["TopMetal1", 8816.32, 1.00]]

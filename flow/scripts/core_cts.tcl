@@ -27,6 +27,8 @@ set register_tap_y 22.0
 set gate_tap_y 30.0
 set tree_trunk_y 38.0
 set tree_leg_y 45.0
+set sram_chain_y(west) {50.0 54.0}
+set sram_chain_y(east) {57.0 61.0}
 
 set slice_pins {}
 for {set index 0} {$index < 4} {incr index} {
@@ -133,10 +135,35 @@ foreach {side index} {west 0 west 1 east 2 east 3} {
   }
 }
 
+# SRAM taps
+
+# Each band SRAM sits under a branch point and takes its clock from there:
+# a root buffer right above the branch buffer, so that the slices' legs see
+# only one more input pin, and a tap buffer under the SRAM's clock pins. A
+# balancing chain goes in between them once the registers are measured.
+foreach side {west east} {
+  set sram_root($side) [trunk_stage clksram_${side}_root $branch_x($side) [lindex $sram_chain_y($side) 0] $branch_net($side)]
+  set sram_tap($side) [trunk_stage clksram_$side $branch_x($side) [lindex $sram_chain_y($side) 1] $sram_root($side)]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $band_sram} continue
+  set side [expr {[[$inst getBBox] xMax] / 1000.0 < $root_x ? "west" : "east"}]
+  foreach pin {A_CLK B_CLK} {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne $clock_net} {
+      error "[$inst getName]/$pin is not on clk_core"
+    }
+    set sinks [lsearch -all -inline -not -exact $sinks $iterm]
+    $iterm disconnect
+    $iterm connect $sram_tap($side)
+  }
+  puts "[$inst getName] clocked from the $side branch point"
+}
+
 # The top's own branch
 
-# Two taps at the root carry the top's sinks: one for the flops and the
-# SRAMs, one for the clock gates. Each gets its own chain of trunk stages
+# Two taps at the root carry the rest of the top's sinks: one for the
+# flops, one for the clock gates. Each gets its own chain of trunk stages
 # once the leaf trees are built and measured. Until then the root drives
 # them directly.
 set register_tap [trunk_stage clktop_registers $root_x $register_tap_y $root_net]
@@ -151,7 +178,7 @@ foreach iterm $sinks {
     $iterm connect $register_tap
   }
 }
-puts "[llength $gates] clock gates and [expr {[llength $sinks] - [llength $gates]}] flops and SRAM pins on the band's taps"
+puts "[llength $gates] clock gates and [expr {[llength $sinks] - [llength $gates]}] flops on the band's taps"
 
 # Leaf trees
 
@@ -265,25 +292,34 @@ proc mean_arrival {iterms corner} {
   return [expr {$sum / [llength $iterms]}]
 }
 
-# A chain of trunk stages from the root to a tap: out along one row and
+# A chain of trunk stages from a tree net to a tap: out along one row and
 # back along the next, ending where it started. It holds an odd count of
-# stages, rounded up, because a tap that comes early costs hold repair on
-# every sample port.
-proc balance_chain {name stages sign rows tap} {
+# stages. The taps at the root round up, because a tap that comes early
+# costs hold repair on every sample port. The SRAM taps round down.
+proc balance_chain {name stages sign rows tap {origin_net ""} {origin_x ""} {rounding ceil}} {
   global root_net root_x stage_length block
-  set room [expr {int(min($root_x, [[$block getDieArea] xMax] / 1000.0 - $root_x) / $stage_length) - 1}]
-  set out [expr {min($room, int(ceil(($stages + 1) / 2.0)))}]
-  if {$out < ceil(($stages + 1) / 2.0)} {
+  if {$origin_net eq ""} {
+    set origin_net $root_net
+    set origin_x $root_x
+  }
+  set edge [expr {$sign < 0 ? $origin_x : [[$block getDieArea] xMax] / 1000.0 - $origin_x}]
+  set room [expr {int($edge / $stage_length) - 1}]
+  set half [tcl::mathfunc::$rounding [expr {($stages + 1) / 2.0}]]
+  set out [expr {min($room, int($half))}]
+  if {$out < $half} {
     puts [format "%s needs %.1f stages and gets %d, so its flops stay early" $name $stages [expr {2 * $out - 1}]]
   }
-  if {$out < 1} return
+  if {$out < 1} {
+    puts [format "%s needs %.1f stages and gets none" $name $stages]
+    return
+  }
   set inst [[$tap getFirstOutput] getInst]
   [$inst findITerm A] disconnect
-  set net $root_net
+  set net $origin_net
   for {set step 1} {$step < 2 * $out} {incr step} {
     set offset [expr {$step <= $out ? $step : 2 * $out - $step}]
     set heading [expr {($sign < 0) == ($step <= $out) ? "west" : "east"}]
-    set net [trunk_stage ${name}_$step [expr {$root_x + $sign * $offset * $stage_length}] [lindex $rows [expr {$step > $out}]] $net $heading]
+    set net [trunk_stage ${name}_$step [expr {$origin_x + $sign * $offset * $stage_length}] [lindex $rows [expr {$step > $out}]] $net $heading]
   }
   [$inst findITerm A] connect $net
   puts "$name: [expr {2 * $out - 1}] stages"
@@ -313,6 +349,70 @@ foreach corner {slow fast} {
 }
 balance_chain clktop_flops [expr {($flop_stages(slow) + $flop_stages(fast)) / 2}] -1 $chain_y $register_tap
 balance_chain clktop_gated [expr {($gate_stages(slow) + $gate_stages(fast)) / 2}] 1 $chain_y $gate_tap
+
+# Clock pins of the registers that an SRAM's read data reaches, or that
+# drive its inputs, through at most a few gates
+proc sram_registers {sram direction} {
+  set nets {}
+  foreach iterm [$sram getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
+    if {($direction eq "read" && [$iterm isOutputSignal]) || ($direction eq "write" && [$iterm isInputSignal])} {
+      lappend nets [list [$iterm getNet] 0]
+    }
+  }
+  set found {}
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets item]
+    lassign $item net depth
+    if {[$net getName] in $seen} continue
+    lappend seen [$net getName]
+    foreach other [$net getITerms] {
+      if {$direction eq "read" ? ![$other isInputSignal] : ![$other isOutputSignal]} continue
+      set inst [$other getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      set clock [$inst findITerm CLK]
+      if {$clock ne "NULL"} {
+        set name [$clock getName]
+        if {$name ni $found} { lappend found $name }
+      } elseif {$depth < 6} {
+        foreach next [$inst getITerms] {
+          if {[$next getNet] eq "NULL" || [[$next getNet] getSigType] in {POWER GROUND}} continue
+          if {$direction eq "read" ? [$next isOutputSignal] : [$next isInputSignal]} {
+            lappend nets [list [$next getNet] [expr {$depth + 1}]]
+          }
+        }
+      }
+    }
+  }
+  return [lmap name $found {get_pins $name}]
+}
+
+# Each SRAM is aimed at the earliest of the registers that take its read
+# data or drive its inputs, at the corner that wants the fewest stages,
+# and never past the mean of the top's registers. The read path wants the
+# SRAM clock early, and the write inputs need about 1 ns of hold at the
+# slow corner. Its chain runs towards the root.
+estimate_parasitics -placement
+set registers [concat $flops $gated]
+foreach side {west east} sign {1 -1} {
+  set pins [lmap iterm [$sram_tap($side) getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set sram [[lindex $pins 0] getInst]
+  set readers [sram_registers $sram read]
+  set writers [sram_registers $sram write]
+  set wanted {}
+  foreach corner {slow fast} {
+    set sram_arrival [mean_arrival $pins $corner]
+    set reader_arrival [tcl::mathfunc::min {*}[lmap pin $readers {clock_arrival $pin $corner}]]
+    set writer_arrival [tcl::mathfunc::min {*}[lmap pin $writers {clock_arrival $pin $corner}]]
+    set aim [expr {min($reader_arrival, $writer_arrival, [mean_arrival $registers $corner])}]
+    lappend wanted [expr {($aim - $sram_arrival) / $stage_delay($corner)}]
+    puts [format "%s: %s SRAM clock pins at %.3f ns, %d read registers from %.3f ns, %d write registers from %.3f ns, %.1f stages short" \
+      $corner $side $sram_arrival [llength $readers] $reader_arrival [llength $writers] $writer_arrival [lindex $wanted end]]
+  }
+  balance_chain clksram_${side}_chain [tcl::mathfunc::min {*}$wanted] $sign $sram_chain_y($side) $sram_tap($side) \
+    $sram_root($side) $branch_x($side) floor
+}
 
 estimate_parasitics -placement
 report_clock_figures

@@ -26,10 +26,24 @@ write_def $::env(OUT_DEF)
 
 # Routed timing
 
-# One set of extraction rules serves both corners here. Sign-off extracts
-# each corner with its own RC.
+# One extraction is scaled for both corners, because the extracted
+# parasitics reach no scene unless read per corner. Sign-off takes the
+# capacitance times 1.12 at the slow corner and 0.88 at the fast one, and
+# so do these reports.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(OUT_SPEF)
+set file [open $::env(OUT_SPEF)]
+set nominal [read $file]
+close $file
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set spef [file rootname $::env(OUT_SPEF)]_$corner.spef
+  set file [open $spef w]
+  puts -nonewline $file [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+  close $file
+  read_spef -corner $corner $spef
+}
+unset nominal
 report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 3
 report_checks -path_delay min -scenes slow -format full_clock_expanded -digits 3
 report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 3

@@ -27,8 +27,9 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-# Slices in a row against the north edge, all R0, slice 0 at the west.
-# They reach past the core to the die's edges, where place_macro won't go.
+# Slices in a row against the north edge, all R0, slice 0 at the west,
+# with an end column beside each end slice. They reach past the core to the
+# north edge, where place_macro won't go.
 set slice_master [[ord::get_db] findMaster dbt_slice]
 if {abs([$slice_master getWidth] / 1000.0 - $slice_width) > 0.01 || abs([$slice_master getHeight] / 1000.0 - $slice_height) > 0.01} {
   error "the slice abstract is [expr {[$slice_master getWidth] / 1000.0}] x [expr {[$slice_master getHeight] / 1000.0}] um, the settings say $slice_width x $slice_height"
@@ -40,12 +41,14 @@ for {set index 0} {$index < 4} {incr index} {
   }
   set inst [$block findInst $name]
   $inst setOrient R0
-  $inst setLocation [expr {round($index * ($slice_width + $channel_width) * 1000)}] [expr {round($band_height * 1000)}]
+  $inst setLocation [expr {round(($end_column + $index * ($slice_width + $channel_width)) * 1000)}] [expr {round($band_height * 1000)}]
   $inst setPlacementStatus FIRM
 }
 
-# Event-buffer SRAMs side by side at the band centre, against its north
-# side, with their pins facing south into the event logic
+# Event-buffer SRAMs against the band's north side, pins facing south,
+# each centred under a branch point of the H-tree (midway between the clock
+# pins of slices 0 and 1, and of slices 2 and 3). The band's middle stays
+# free of macros for the ports, the clock root and the event logic.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $band_sram} { lappend srams [$inst getName] }
@@ -57,15 +60,16 @@ if {[llength $srams] != 2} {
 set sram_master [[ord::get_db] findMaster $band_sram]
 set sram_width [expr {[$sram_master getWidth] / 1000.0}]
 set sram_height [expr {[$sram_master getHeight] / 1000.0}]
-set sram_gap [expr {4 * $macro_keepout}]
 set sram_y [expr {$row_height * floor(($band_height - $macro_keepout - $sram_height) / $row_height)}]
-set centre [expr {$block_width / 2}]
-set west_x [expr {$site_width * round(($centre - $sram_gap / 2 - $sram_width) / $site_width)}]
-set east_x [expr {$site_width * round(($centre + $sram_gap / 2) / $site_width)}]
-foreach name $srams x [list $west_x $east_x] {
+set clock_pin [lindex [[lindex [[$slice_master findMTerm clk_core] getMPins] 0] getGeometry] 0]
+set clock_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2000.0}]
+set slot [expr {$slice_width + $channel_width}]
+foreach name $srams west_slice {0 2} {
+  set branch [expr {$end_column + ($west_slice + 0.5) * $slot + $clock_x}]
+  set x [expr {$site_width * round(($branch - $sram_width / 2) / $site_width)}]
   place_macro -macro_name $name -location [list $x $sram_y] -orientation R0 -exact
   [$block findInst $name] setPlacementStatus FIRM
-  puts "$name at $x $sram_y R0"
+  puts [format "%s at %.2f %.2f R0, branch point at x %.2f" $name $x $sram_y $branch]
 }
 
 # The channels between slices stay plain: their row pieces are narrower
@@ -116,6 +120,7 @@ if {[llength $sorted] != [llength $east]} {
 }
 set south [concat $ahb clk_core $sorted]
 set clock_index [llength $ahb]
+set centre [expr {$block_width / 2}]
 set index 0
 foreach name $south {
   set x [on_track [expr {$centre + ($index - $clock_index) * $south_pin_step}]]
@@ -241,6 +246,6 @@ foreach inst [$block getInsts] {
   lappend boxes $box
 }
 
-puts [format "block %.2f x %.2f um, ratio %.2f, band SRAMs at y %.2f, %.2f um below them" \
-  $block_width $block_height [expr {$block_width / $block_height}] $sram_y $sram_y]
+puts [format "block %.2f x %.2f um, ratio %.2f, band SRAMs at y %.2f" \
+  $block_width $block_height [expr {$block_width / $block_height}] $sram_y]
 write_db $::env(OUT_DB)

@@ -39,9 +39,9 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal4 -width $m4_width -pitch $m4_pitch -offset [expr {$m4_pitch / 4}]
 add_pdn_stripe -grid core -layer Metal5 -width $m5_width -pitch $m5_pitch -offset [expr {$m5_pitch / 4}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -pitch $tm1_strap_pitch \
-  -offset [expr {$tm1_strap_pitch / 4}] -extend_to_boundary
+  -offset [expr {$end_column + $tm1_strap_pitch / 4}] -extend_to_boundary
 add_pdn_stripe -grid core -layer TopMetal1 -width $channel_strap_width -spacing $channel_strap_spacing \
-  -pitch $slot -offset [expr {$slice_width + 2.0 - $core_x}] -number_of_straps 3 -extend_to_boundary
+  -pitch $slot -offset [expr {$end_column + $slice_width + 2.0 - $core_x}] -number_of_straps 3 -extend_to_boundary
 add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -spacing $tm2_spacing -pitch $tm2_pitch \
   -offset [expr {$tm2_pitch / 4}] -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 Metal4}

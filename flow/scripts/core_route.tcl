@@ -68,15 +68,18 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # Repair on the routed estimate, with the moved nets routed again. The
-# sample nets stay untouched, as at the tree stage.
-repair_design -slew_margin 20 -cap_margin 20
+# sample nets stay untouched, as at the tree stage. The estimate reads the
+# band's long nets lighter than sign-off's extraction does, so slew,
+# capacitance, setup and hold are repaired with wide margins here.
+repair_design -slew_margin 50 -cap_margin 50
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.8 -repair_tns 100
 repair_setup
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair_timing.rpt
@@ -109,8 +112,7 @@ if {[info exists ::env(GLOBAL_ONLY)]} {
 
 # Detailed route
 
-set route_options [list -output_drc $::env(REPORT_DIR)/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-  -droute_end_iter 64 -verbose 1]
+set route_options [list -output_drc $::env(REPORT_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_options
 
 # Each repair round runs the router again on what moved.
@@ -121,8 +123,23 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $::env(REPORT_DIR)/antennas.rpt
 
-if {![design_is_routed]} {
-  error "nets are left unrouted"
+# Every signal net with two pins or more has wire. A sample port lies on
+# its slice pin and needs none.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  if {[llength $iterms] + [llength $bterms] < 2} continue
+  if {[llength $iterms] == 1 && [llength $bterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] isBlock]} {
+    set port [[lindex $bterms 0] getBBox]
+    set pin [[lindex $iterms 0] getBBox]
+    if {[$port xMin] >= [$pin xMin] && [$port xMax] <= [$pin xMax] && [$port yMin] >= [$pin yMin] && [$port yMax] <= [$pin yMax]} continue
+  }
+  lappend unrouted [$net getName]
+}
+if {[llength $unrouted]} {
+  error "[llength $unrouted] nets are left unrouted, among them [lrange $unrouted 0 4]"
 }
 report_design_area
 
