@@ -42,6 +42,7 @@ def start(mode, corner, sdc, files, out, without_core_parasitics):
                SLICE_SPEF=str(files[f"slice_spef_{corner}"].resolve()),
                CORE_SPEF="" if without_core_parasitics else str(files[f"core_spef_{corner}"].resolve()))
     Path(f"{stem}.tsv").unlink(missing_ok=True)
+    Path(f"{stem}_unloaded.txt").unlink(missing_ok=True)
     log = open(f"{stem}.log", "w")
     return subprocess.Popen(["nice", "sta", "-no_init", "-no_splash", "-threads", "1", "-exit", str(SESSION)],
                             env=env, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
@@ -81,7 +82,10 @@ def read_session(stem):
     counts = [int(count) for count in re.findall(r"Found (\d+) ", text)]
     if len(counts) != 2:
         raise CannotRun(f"{stem.name}: can't read the parasitic annotation")
-    found["unannotated"] = sum(counts)
+    unloaded = Path(f"{stem}_unloaded.txt")
+    if not unloaded.exists():
+        raise CannotRun(f"{stem.name}: the session wrote no list of unloaded drivers")
+    found["unannotated"] = sum(counts) - len(unloaded.read_text().split())
     return found
 
 

@@ -41,6 +41,29 @@ read_parasitics
 
 report_parasitic_annotation -report_unannotated > ${stem}_annotation.rpt
 
+# Drivers whose net has no load need no parasitics: unread input ports and
+# the unused read data of the event buffer's write ports.
+set unloaded [open ${stem}_unloaded.txt w]
+set annotation [open ${stem}_annotation.rpt]
+foreach line [split [read $annotation] \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  if {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } elseif {[get_pins -quiet $name] ne ""} {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  } else {
+    continue
+  }
+  set loads 0
+  if {$net ne ""} {
+    set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+  }
+  if {$loads == 0} { puts $unloaded $name }
+}
+close $annotation
+close $unloaded
+
 set facts [open $stem.tsv w]
 proc fact {args} {
   puts $::facts [join $args \t]
