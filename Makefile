@@ -149,6 +149,12 @@ $(CORE)/placed.png: $(CORE)/3_place.odb $(SLICE)/placed.png flow/scripts/layout_
 	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(CORE_MACROS).lef $(CURDIR)/$(SLICE_LEF)" \
 	  -rd gds="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(CORE_MACROS).gds $(CURDIR)/$(SLICE)/placed_view.gds"
 
+# The routed top, with the slice's own layout in its four places
+$(CORE)/routed.png: $(CORE)/6_final.def $(SLICE)/6_final.gds flow/scripts/layout_image.py
+	$(KLAYOUT_IMAGE) -rd layout=$(CORE)/6_final.def -rd out=$@ \
+	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(CORE_MACROS).lef $(CURDIR)/$(SLICE_LEF)" \
+	  -rd gds="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(CORE_MACROS).gds $(CURDIR)/$(SLICE)/6_final.gds"
+
 images: $(SLICE)/placed.png $(CORE)/placed.png
 
 # Checks

@@ -309,7 +309,10 @@ only the AHB slave and its half of the bridge.
 The core reset reaches each slice from a distribution register of its own,
 cleared asynchronously by the raw ``rst_core_n`` and released by the core's
 synchronizer, so the slices are reset with the clock stopped and leave reset
-in the same cycle.
+in the same cycle. Each distribution register is clocked from its slice's
+leg of the H-tree, next to the slice's clock pin, because the slice's
+``rst_n`` budget counts against the slice's own registers. It is therefore
+clocked about 1.6 ns before the band's registers at the slow corner.
 
 Every flop is a scan flop, and chains never mix clocks. Each slice has four
 chains straight to block ports, the top has four ``clk_core`` chains and one
@@ -453,5 +456,24 @@ channel. For hold, slices 1 and 2 share only the root of the H-tree, and 5%
 derate each way on about 1.3 ns of unshared clock path costs 0.13 ns. The
 receiving slice may also be clocked later at one edge than at the other by up
 to an assumed 0.12 ns, so the edge inputs get a minimum delay of -0.25 ns and
-may take hold delay cells between pin and register. The latency difference is
-to be measured on the slice's clock tree before the budgets are revised.
+may take hold delay cells between pin and register.
+
+The routed slice (run r08) measured 0.031 ns between its west and east edge
+registers at the slow corner and 0.008 ns at the fast one, well inside the
+assumed 0.12 ns, and flat timing of both routed levels (run r10) gave the
+six edge paths at least 0.595 ns of hold. The budgets were revised once from
+that flat timing (version 2, kept beside version 1, with the budget record
+in the runs folder):
+
+=================================================  =========  =========  =========================================
+port group                                         version 1  version 2  reason
+=================================================  =========  =========  =========================================
+samples, input min                                 0          -0.1       flat hold -0.041 ns at the fast corner
+``seq_*``, ``cfg_*`` in, ``cluster_credit``, max   6.8        5.0        at least 3.4 ns of flat setup slack
+``rst_n``, input min                               0          -0.1       flat removal -0.033 ns at the fast corner
+=================================================  =========  =========  =========================================
+
+The 1.8 ns that the top gives back goes to the slice's port registers,
+where a hold delay cell had cost setup in run r08. Every other group keeps
+its version 1 figures. The slice has not been rebuilt with version 2 yet, so
+its SDC still sources version 1.

@@ -81,6 +81,25 @@ scheme = "qualified"
 from = ["u_cfg_bridge.response_data"]
 reason = "held beside the acknowledge; the slave takes it only after its synchronised acknowledge rises"
 
+# Each slice's reset distribution register is clocked from that slice's leg
+# of the H-tree, next to the slice's clock pin, so that its release meets the
+# slice's rst_n budget against the slice's own registers, not the band's.
+[[timing.offset]]
+name = ["u_reset_sync.g_slice*.u_register*"]
+reason = "slice reset distribution registers clocked with their slice (specification, Clocks, resets and test); about 1.6 ns before the band's mean"
+
+# Register fields end at bit 21, so the upper read data bits are always 0
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[22]", "ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]"]
+reason = "no register field above bit 21; bits outside a field read as 0 (interface, Registers)"
+
+# Write data bits outside every field, and the SEQ/NONSEQ bit of htrans
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "bits outside a field are ignored on writes, and a transfer is taken on htrans[1] alone, since single and burst transfers are handled alike (interface, Registers)"
+
 # Feed points: the south end of every TopMetal1 band and channel strap, where
 # the periphery's supply joins the block. The two lines are written by
 # flow/scripts/power_sources.py from the grid stage's list (make power-sources).
