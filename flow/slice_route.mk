@@ -20,8 +20,15 @@ $(eval $(call stage,$(SLICE)/6_eco.odb,$(SLICE)/5_route.odb flow/scripts/slice_e
   THREADS=$(THREADS) IN_DB=$(SLICE)/5_route.odb SPEF=$(SLICE)/5_route.spef OUT_DB=$(SLICE)/6_eco.odb MACROS=$(SLICE_MACROS) \
     SDC=constraints/dbt_slice.func.sdc REPORT_DIR=$(SLICE)/reports $(OPENROAD) flow/scripts/slice_eco.tcl))
 
-$(eval $(call stage,$(SLICE)/6_final.odb,$(SLICE)/6_eco.odb flow/scripts/slice_finish.tcl $(COMMON) $(SLICE_SDC),6_final.log,\
-  THREADS=$(THREADS) IN_DB=$(SLICE)/6_eco.odb OUT_DB=$(SLICE)/6_final.odb OUT_DEF=$(SLICE)/6_final.def OUT_SPEF=$(SLICE)/6_final.spef \
+# A second round on the wires of the first, for the nets that its routing
+# made long and the hold cells that it judged against the wrong reference.
+$(eval $(call stage,$(SLICE)/6_eco2.odb,$(SLICE)/6_eco.odb flow/scripts/slice_eco.tcl flow/scripts/slice_eco2.tcl $(COMMON) $(SLICE_SDC),6_eco2.log,\
+  THREADS=$(THREADS) IN_DB=$(SLICE)/6_eco.odb SPEF=$(SLICE)/6_eco.spef $(OPENROAD) flow/scripts/slice_eco.tcl && \
+  THREADS=$(THREADS) IN_DB=$(SLICE)/6_eco.odb SPEF=$(SLICE)/6_eco.spef OUT_DB=$(SLICE)/6_eco2.odb MACROS=$(SLICE_MACROS) \
+    SDC=constraints/dbt_slice.func.sdc REPORT_DIR=$(SLICE)/reports $(OPENROAD) flow/scripts/slice_eco2.tcl))
+
+$(eval $(call stage,$(SLICE)/6_final.odb,$(SLICE)/6_eco2.odb flow/scripts/slice_finish.tcl $(COMMON) $(SLICE_SDC),6_final.log,\
+  THREADS=$(THREADS) IN_DB=$(SLICE)/6_eco2.odb OUT_DB=$(SLICE)/6_final.odb OUT_DEF=$(SLICE)/6_final.def OUT_SPEF=$(SLICE)/6_final.spef \
     REPORT_DIR=$(SLICE)/reports MACROS=$(SLICE_MACROS) SDC=constraints/dbt_slice.func.sdc $(OPENROAD) flow/scripts/slice_finish.tcl))
 
 $(SLICE)/6_final.def $(SLICE)/6_final.spef $(SLICE)/6_final_slow.spef $(SLICE)/6_final_fast.spef: $(SLICE)/6_final.odb
@@ -56,7 +63,7 @@ $(foreach corner,slow fast,$(eval $(call stage,$(SLICE)/routed/dbt_slice_$(corne
 .PHONY: cts-slice route-slice eco-slice final-slice gds-slice views-slice signoff-slice
 cts-slice: $(SLICE)/4_cts.odb
 route-slice: $(SLICE)/5_route.odb
-eco-slice: $(SLICE)/6_eco.odb
+eco-slice: $(SLICE)/6_eco2.odb
 final-slice: $(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.spef
 gds-slice: $(SLICE)/6_final.gds
 views-slice: $(SLICE_ROUTED_VIEWS)

@@ -171,3 +171,86 @@ SRAM clock pins                  1.318 to 1.489  0.550 to 0.630
 The routed views (``dbt_slice.lef`` and ``dbt_slice_{slow,fast,typ}.lib``)
 were written from this database, one corner a session, with the clock
 undriven and the corner's scaled wires.
+
+Addendum: second ECO round
+--------------------------
+
+A second ECO stage (``flow/scripts/slice_eco2.tcl``) now runs on
+``6_eco.odb`` and writes ``6_eco2.odb``, which the finish stage reads. Its
+rule first extracts ``6_eco.odb`` with the extraction session of
+``slice_eco.tcl``. The ECO, second ECO, finish and view stages now read
+the SDC after the extracted wires. With that order the second ECO session
+read the same setup miss as sign-off::
+
+  slow: worst setup -0.138 ns, worst hold 0.157 ns, 0 hold misses
+  fast: worst setup 0.714 ns, worst hold 0.021 ns, 0 hold misses
+
+The stage swaps every delay cell on a setup miss for the longest shorter
+cell that keeps 0.02 ns of setup and 0.03 ns of hold at every corner. The
+four port cells (``hold12605`` to ``hold12608``) became
+``sg13g2_dlygate4sd2_1``::
+
+  hold12607 as sg13g2_dlygate4sd2_1: setup 0.175 ns, hold 0.117 ns
+  hold12608 as sg13g2_dlygate4sd2_1: setup 0.204 ns, hold 0.110 ns
+
+Each register over its capacitance limit got an ``sg13g2_buf_8`` beside
+it (the three ``oldest`` drivers, buffers 16 um away), and each SRAM pin
+over its slew limit got an ``sg13g2_buf_4`` at the pin (``A_DIN[35]`` of
+``u_sram2``). Legalisation moved 64 cells, and 106 nets were routed again.
+Detailed routing ended with 0 violations, and antenna repair took two
+rounds (19 nets, then 1, then 0). The stage took 54 minutes at 4 threads,
+most of it in its three detailed routes.
+
+Placement, antenna, routing, parasitics, corners, slack, clocks,
+electrical, sdc, constrained and exceptions were run on the result
+(``build/slice-dev/route_c``, ``--only``, 6.9 minutes)::
+
+  FAIL  electrical   15 of 19 items passed
+        fail slew/func/slow_1p08V_125C: 1 pins over; worst u_buffer.u_sram2.u_macro/A_DIN[22] 0.6429 ns (at most 0.5952)
+        fail capacitance/func/slow_1p08V_125C: 3 pins over; worst input11482/X 320.2 fF (at most 300), input11497/X 313.2 fF (at most 300)
+  FAIL  slack        40 of 42 items passed
+        fail hold/func/fast_1p32V_m40C: -0.011207 ns (at least 0), u_delay.oldest[223]$_DFF_PN0_/Q to u_capture.sample[222]$_DFF_PN0_/SCD; 2 of 16312 endpoints miss, by 0.01297 ns in all
+  SIGNOFF FAIL route_c (not signed off): 9 passed; failed: slack, electrical
+
+The shift mode fails the same items. The setup miss and the ``oldest``
+nets are cleared, but the round's routing made three other nets long. The
+input buffers ``input11482``, ``input11484`` and ``input11497`` were not
+touched, and their nets went from 138 to 169 fF of extracted capacitance
+to 272 to 282 fF. ``A_DIN[22]`` of ``u_sram2`` came back at 0.64 ns. The
+hold miss is a scan path from the delay line into the capture registers.
+The ECO session did not see it, because it read +0.021 ns of fast hold
+after its edits on the old wires. Every ECO routing pass so far
+has pushed a few neighbouring nets into long detours, so another round of
+the same kind would probably do it again somewhere else.
+
+=========================  ==========================  ==========================
+figure                     route_b                     route_c
+=========================  ==========================  ==========================
+setup, slow / typ / fast   -0.137 / +0.406 / +0.718    +0.170 / +0.600 / +0.847
+recovery, slow             +0.128                      +0.123
+hold, slow / typ / fast    +0.156 / +0.076 / +0.018    +0.157 / +0.076 / -0.011
+slew over                  10 pins, worst 3.176 ns     1 SRAM pin, 0.643 ns
+capacitance over           3 drivers, worst 478 fF     3 drivers, worst 320 fF
+router violations          0                           0
+antenna                    0                           0
+utilisation                55.5%                       55.5%
+=========================  ==========================  ==========================
+
+Clock arrival from the finish stage (ns). Only the latest register and
+the SRAMs moved.
+
+===============================  ==============  ==============
+sinks                            slow            fast
+===============================  ==============  ==============
+registers, mean                  2.344           0.991
+registers, range (7,963)         2.316 to 2.934  0.970 to 1.335
+edge-strip spread                0.031           0.008
+SRAM clock pins                  1.300 to 1.489  0.541 to 0.630
+===============================  ==============  ==============
+
+Not run on route_c are drc, lvs, ir, power, equiv and the remaining
+checks. The ``6_eco.odb`` used here is route_b's, built while the first ECO
+still read its SDC ahead of the wires, so a rebuild through make would
+not give exactly this layout. route_c misses by less than route_b on
+every failing item, but neither is signed off, and route_c has had no
+whole run.

@@ -20,11 +20,6 @@ if {![info exists ::env(OUT_DB)]} {
 read_libraries {slow fast typ} $::env(MACROS)
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
-read_constraints $::env(SDC)
-
-# Shift paths are repaired with the functional ones.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
 
 # Wires at each corner
 
@@ -43,6 +38,15 @@ foreach {corner scale} {slow 1.12 fast 0.88 typ 1} {
   read_spef -corner $corner $spef
 }
 unset nominal
+
+# The SDC picks its port reference register from the clock arrivals it
+# sees, so it is read only after the extracted wires. Read ahead of them,
+# it took a register 0.08 ns off the mean and hid a setup miss.
+read_constraints $::env(SDC)
+
+# Shift paths are repaired with the functional ones.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 
 proc report_corners {} {
   foreach corner {slow fast typ} {

@@ -7,8 +7,6 @@ read_db $::env(IN_DB)
 read_libraries {slow fast} $::env(MACROS)
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
-read_constraints $::env(SDC)
-check_constraints
 
 # Antennas
 
@@ -55,6 +53,11 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
   read_spef -corner $corner $spef
 }
 unset nominal
+
+# The SDC picks its port reference register from the clock arrivals, so
+# it is read after the extracted wires.
+read_constraints $::env(SDC)
+check_constraints
 report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 3
 report_checks -path_delay min -scenes slow -format full_clock_expanded -digits 3
 report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 3

@@ -11,11 +11,12 @@ read_libraries [list $corner] [list $slice_sram]
 source $platform_dir/setRC.tcl
 set ::abstract_views 1
 set ::clock_tree_built 1
-read_constraints constraints/dbt_slice.func.sdc
 
 # The arcs carry the slice's own clock tree on extracted wires, with the
-# corner's capacitance scaling as at sign-off.
+# corner's capacitance scaling as at sign-off. The SDC follows the wires,
+# because it picks its port reference register from the clock arrivals.
 read_spef $::env(SPEF)
+read_constraints constraints/dbt_slice.func.sdc
 write_timing_model -library_name dbt_slice_$corner -cell_name dbt_slice $::env(OUT_LIB)
 
 # TopMetal1 holds only the supply straps, which are pins, so its
