@@ -57,7 +57,17 @@ asynchronous reset from its port.
 Hand-off views
 --------------
 
-The block is not signed off yet, and the hand-off views (GDS, LEF, Liberty,
-netlist, SPEF and SDC of both levels) are not built. What exists is the
-placed design of both levels and the partition's abstract from its placed
-database, which rests on ideal clocks and is an estimate.
+The block is not signed off yet (see the pending list and run r10). The
+hand-off views are built by ``make handoff`` after a whole sign-off run, into
+``build/handoff``: the GDS of both levels, the slice's LEF and its Liberty at
+the slow, typical and fast corners (each written in a session of its own),
+the final netlists and the parasitics that sign-off extracted, the SDC of
+both levels with the slice's budgets in both versions, the flat timing
+reports and the budget record, with a checksum list. The slice's Liberty
+holds its routed clock tree, so the top balances its H-tree against the
+latency it gives (2.34 ns to the registers' mean at the slow corner, 0.99 ns
+at the fast one).
+
+The sample ports lie on the slices' own sample pins with no buffer between,
+and the top's IR drop is over its share (3.02%). Both are open, and the chip
+must not rely on the present figures for either.

@@ -17,7 +17,8 @@ r05  dbt_core clock tree and global route     global route (failed)  -0.101  -0.
 r06  whole sign-off runs, both levels         placement / tree       .       .       .                       .         .    .
 r07  dbt_slice clock tree and global route    global route           +0.072  .       -0.158 (before repair)  0         .    .
 r08  dbt_slice routing and ECO                GDS, routed views      -0.137  -0.391  +0.156 / +0.018         0         0    cells 0.833 mm2, utilisation 55.5% (34,078 cells)
-r09  dbt_core with the SRAMs at the branches  GDS                    -0.472  -1.425  -0.095 / -0.162         0         0    own cells in the band, block 8908.8 x 1479.36 um
+r09  dbt_core with the SRAMs at the branches  GDS                    -0.472  -1.425  -0.095 / -0.162         0         0    top's own cells 0.177 mm2 (8,798), block 8908.8 x 1479.36 um
+r10  sign-off and flat timing, routed         whole sign-off         -0.472  -1.425  +0.062 / -0.040 flat    0         0    slice DRC 0, top DRC stopped; IR top 3.02%
 ===  =======================================  =====================  ======  ======  ======================  ========  ===  =================================================================
 
 Overflow is that of global routing and DRC that of detailed routing; a
