@@ -29,7 +29,14 @@ items)::
   SIGNOFF FAIL dbt_core (not signed off): 6 passed; failed: gatesim, equiv, rtl,
     ...; open: ir, lvs, parasitics, slack, electrical, levels, record; not run: mutants, drc
 
-The pending list was then rewritten to hold only what still fails.
+The pending list was then rewritten to hold only what still fails, and the
+checks that had failed only on old rows were run again with it (``--only``,
+18 checks at the slice and 20 at the top). Every one passed or stood open on
+its row::
+
+  SIGNOFF PARTIAL dbt_slice (not signed off): 14 passed; open: slack, electrical, record
+  SIGNOFF PARTIAL dbt_core (not signed off): 13 passed; open: ir, lvs, parasitics,
+    slack, electrical, levels, record
 
 Slice
 -----
