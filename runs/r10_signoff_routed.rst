@@ -81,9 +81,9 @@ review finding 13 had warned of it. Wider straps over the slices are the
 next fix for the top's grid.
 
 DRC of the top was stopped. The deck's parts took up to 14 GB each with
-three running at once, and the machine had 47 GB for both whole runs and
-the other work, so parts 0, 1 and 4 were stopped before memory ran
-out. The slice's own GDS passes the same deck.
+three running at once, beside the slice's run and the other work on a 47 GB
+machine, so every part was stopped before it finished, and the top has no
+DRC figure. The slice's own GDS passes the same deck.
 
 Flat timing
 -----------
