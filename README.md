@@ -19,9 +19,8 @@ SRAMs under the two branch points of the clock tree.*
 
 **Status: not signed off.** Both levels are routed to GDS, and `signoff run`
 has been made at both levels with every check in both modes (run r10). The
-slice passes everything but setup (-0.137 ns at 4 endpoints), three nets
-over their capacitance limit and the record file, with DRC clean and LVS
-matching. The top misses setup in the band's cluster merge (-0.472 ns),
+slice passes everything but setup (-0.137 ns at 4 endpoints) and three nets
+over their capacitance limit, with DRC clean and LVS matching. The top misses setup in the band's cluster merge (-0.472 ns),
 hold of the sample ports, a port buffer on each sample port, and IR drop
 (3.02% against its 2%), and its DRC run did not finish. Every miss stands
 in `signoff/pending` with its figure.
@@ -147,7 +146,8 @@ short:
   signed-off slice.
 - The slice budgets were revised once after flat timing (version 2), and
   the slice has not been rebuilt with them. Its SDC still sources version 1.
-- `runs/signoff.csv` is not written yet (a whole run with `--record`).
+- `runs/signoff.csv` holds the slice's figures (a whole run with `--record`,
+  run r10), not yet the top's.
 - `flow/settings.tcl` holds the settings of both levels, so a change to the
   top's outline reruns the slice from its floorplan. The slice layout of
   run r08 was built stage by stage from its placed database for that
