@@ -232,27 +232,32 @@ include flow/slice_route.mk
 # Both levels from the checkout to GDS, the sign-off command at each level,
 # then our own checks on the final databases. Every step runs even when an
 # earlier one fails, and the target fails unless every level says SIGNOFF
-# PASS and every own check passes.
+# PASS and every own check passes. The slice's sign-off runs beside the
+# top's build, and the top's starts once the slice's has ended, so that the
+# two runs never write runs/signoff.csv at once. Each run records its
+# figures there (--record), which the record check compares later runs
+# with. A release adds --release to the flags.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_THREADS ?= 4
+SIGNOFF_FLAGS ?= --record
 
 # The top's DRC deck runs its parts side by side, and with four jobs they
 # took up to 14 GB each next to the rest of the run (run r10). Two jobs
 # kept the whole deck under 3 GB a part.
 SIGNOFF_THREADS_dbt_slice ?= $(SIGNOFF_THREADS)
 SIGNOFF_THREADS_dbt_core ?= 2
+LEVEL_SIGNOFF = signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) -j $(SIGNOFF_THREADS_$(1)) $(SIGNOFF_FLAGS) \
+  > $(SIGNOFF_OUT)/$(1).log 2>&1; tail -1 $(SIGNOFF_OUT)/$(1).log; tail -1 $(SIGNOFF_OUT)/$(1).log | grep -q "SIGNOFF PASS"
 
 .PHONY: signoff handoff power-sources
 signoff:
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
 	$(MAKE) gds-slice views-slice || status=1; \
+	( $(call LEVEL_SIGNOFF,dbt_slice) ) & slice_run=$$!; \
 	$(MAKE) gds-core || status=1; \
 	$(MAKE) power-sources || status=1; \
-	for level in dbt_slice dbt_core; do \
-	  jobs=$(SIGNOFF_THREADS_dbt_slice); [ $$level = dbt_core ] && jobs=$(SIGNOFF_THREADS_dbt_core); \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level -j $$jobs 2>&1 | tee $(SIGNOFF_OUT)/$$level.log; \
-	  tail -1 $(SIGNOFF_OUT)/$$level.log | grep -q "SIGNOFF PASS" || status=1; \
-	done; \
+	wait $$slice_run || status=1; \
+	( $(call LEVEL_SIGNOFF,dbt_core) ) || status=1; \
 	$(MAKE) scan-sim SCAN_SLICE_DB=$(SLICE)/6_final.odb SCAN_CORE_DB=$(CORE)/6_final.odb || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) mutant-proofs || status=1; \

@@ -295,20 +295,19 @@ proc clock_arrival {pin corner} {
   return $arrival
 }
 
-# The slice's Liberty gives the latency from its clock pin to its
-# registers as the earliest and the latest tree path. We aim the top's
-# registers at the middle of the two.
+# The slice's Liberty gives the earliest and the latest clock path from
+# its clock pin, and the SRAMs, clocked about 1.1 ns early, set the
+# earliest. Its views carry the mean latency of its registers as a
+# comment, and the top's registers are aimed at that.
 proc slice_latency {corner} {
   set file [open [dict get $::env(BLOCK_LIBS) $corner]]
   set text [read $file]
   close $file
-  foreach bound {min max} {
-    if {![regexp "timing_type : ${bound}_clock_tree_path\\s*;\\s*cell_rise\\(scalar\\)\\s*\\S\\s*values\\(\"(\[-0-9.eE\]+)\"\\)" $text -> value($bound)]} {
-      error "the $corner slice view gives no $bound clock tree path"
-    }
+  if {![regexp {clk_core registers: mean clock latency ([-0-9.eE]+) ns} $text -> value]} {
+    error "the $corner slice view gives no register mean latency"
   }
-  puts [format "%s slice view: clock tree path %.3f to %.3f ns" $corner $value(min) $value(max)]
-  return [expr {($value(min) + $value(max)) / 2}]
+  puts [format "%s slice view: register mean latency %.3f ns" $corner $value]
+  return $value
 }
 
 proc spread {values} {
@@ -409,6 +408,12 @@ proc balance_chain {name stages sign rows tap {origin_net ""} {origin_x ""} {rou
 # slice pin plus the slice's own tree. Flops behind a gate see a short tree,
 # the gate and a second tree, the free ones one deep tree, so each tap gets
 # its own count of stages.
+#
+# Aimed at the middle of the slice view's earliest and latest clock paths,
+# which the SRAMs' early clocks pull down, the top's registers came out
+# 0.22 ns before the slice registers at slow after routing (run r15). They
+# are now aimed at the slice registers' mean latency, which the views
+# carry.
 set flops {}
 foreach iterm [tree_sinks $register_tap] {
   if {![[[$iterm getInst] getMaster] isBlock]} { lappend flops $iterm }
@@ -541,6 +546,46 @@ if {![llength $sync_pins]} {
 insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $sync_pins] \
   -buffer_name core_sync_delay -net_name core_sync_delay_net
 puts "core_sync_delay before [join $sync_pins {, }]"
+
+# Slice resets
+
+# The slice's views carry no derate on its own clock tree. At rst_n, whose
+# removal checks lie behind the slice's deep reset tree, the hold arc read
+# 0.17 ns short of flat timing at the fast corner in run r15, 0.11 ns of it
+# from a driver in the views' constraints (now taken out), and
+# repair_timing stops at its margin. Two long delay cells before each
+# slice's rst_n keep flat hold there. Recovery at rst_n had 2.8 ns to
+# spare at slow in that run.
+for {set index 0} {$index < 4} {incr index} {
+  foreach step {0 1} {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins u_slice$index/rst_n] \
+      -buffer_name slice${index}_reset_delay_$step -net_name slice${index}_reset_delay_net_$step
+  }
+}
+puts "two delay cells before each slice's rst_n"
+
+# Link outputs
+
+# Flat timing refers the block's ports to a slice register, whose clock
+# path shares only the root with the link registers', so hold at the link
+# outputs carries the derate of both unshared paths (about 0.4 ns at the
+# slow corner). The top's own timing refers its ports to a top register
+# and doesn't see it. In run r15 link_data missed flat hold by 0.141 ns at
+# slow and 0.034 ns at fast. Each link output gets one long delay cell
+# ahead of its port buffer, where setup has over 3 ns to spare.
+set index 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match link_data* $name] && $name ne "link_valid"} continue
+  set port_buffer [[[$bterm getNet] getFirstOutput] getInst]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins [$port_buffer getName]/A] \
+    -buffer_name link_hold_delay_$index -net_name link_hold_delay_net_$index
+  incr index
+}
+if {$index != 33} {
+  error "$index link outputs found, not 33"
+}
+puts "$index link outputs delayed"
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 3

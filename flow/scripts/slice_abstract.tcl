@@ -16,6 +16,18 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 estimate_parasitics -placement
 write_timing_model -library_name dbt_slice_$corner -cell_name dbt_slice $::env(OUT_LIB)
 
+# The Liberty gives only the earliest and the latest clock path, and the
+# SRAMs' early clocks set the earliest. The mean latency of the registers,
+# which the top's tree aims at, goes into the view as a comment.
+set latency [mean_clock_arrival clk_core]
+set file [open $::env(OUT_LIB)]
+set liberty [read $file]
+close $file
+set file [open $::env(OUT_LIB) w]
+puts $file [format "/* clk_core registers: mean clock latency %.4f ns from the clk_core pin */" $latency]
+puts -nonewline $file $liberty
+close $file
+
 # TopMetal1 holds only the supply straps, which are pins, so its
 # obstruction goes. Over it the top's grid would drop no vias onto them.
 if {[info exists ::env(OUT_LEF)]} {
