@@ -19,12 +19,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # drivers, loads and fanout
-# The slice's timing views are written with every input undriven. With a
-# driver, write_timing_model counts its delay into the arcs: the clock
-# driver's into every arc, and a data driver's into that input's hold arc,
-# which came out 0.17 ns short of flat timing at rst_n (run r15).
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
+
+# The slice's timing views are written with the clock undriven, because
+# write_timing_model adds the clock driver's delay into every arc.
 if {![info exists ::abstract_views]} {
-  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports clk_core]
 }
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]

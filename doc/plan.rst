@@ -298,8 +298,12 @@ through a balanced H-tree in the band, from a root at the centre to two
 branch points between slices 0 and 1 and between slices 2 and 3 and on to the
 four slice pins. The top's own registers hang on two taps at the root (one
 for the flops, one for the clock gates), each behind a chain of stages built
-from the same wire and buffers as the H-tree, balanced to the slices'
-register arrival, so that they track the tree across corners. Each band
+from the same wire and buffers as the H-tree, so that they track the tree
+across corners. The chains are balanced to the slices' register arrival, the
+slice pin plus the mean latency of the slice's registers, which each slice
+timing view carries as a comment (2.47 ns at slow and 1.03 ns at fast on
+the r12 slice), since the Liberty gives only the earliest and latest clock
+paths and the SRAMs' early clocks set the earliest. Each band
 SRAM takes its clock from the branch point above it, through a chain of the
 same stages aimed at the earliest of the registers that read the SRAM or
 drive its inputs, because the read path wants the SRAM clock early and the
@@ -312,7 +316,11 @@ synchronizer, so the slices are reset with the clock stopped and leave reset
 in the same cycle. Each distribution register is clocked from its slice's
 leg of the H-tree, next to the slice's clock pin, because the slice's
 ``rst_n`` budget counts against the slice's own registers. It is therefore
-clocked about 1.6 ns before the band's registers at the slow corner.
+clocked about 1.6 ns before the band's registers at the slow corner. Two
+long delay cells sit between it and each slice's ``rst_n``, because the
+slice's timing view carries no derate on the slice's own clock tree, and at
+``rst_n`` the removal checks behind the slice's reset tree read about
+0.06 ns later in flat timing than the view's hold arc says.
 
 Every flop is a scan flop, and chains never mix clocks. Each slice has four
 chains straight to block ports, the top has four ``clk_core`` chains and one

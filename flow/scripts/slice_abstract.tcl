@@ -10,7 +10,22 @@ read_db $::env(IN_DB)
 read_libraries [list $corner] [list $slice_sram]
 source $platform_dir/setRC.tcl
 set ::abstract_views 1
-read_constraints constraints/dbt_slice.func.sdc
+
+# With a driver, write_timing_model counts its delay into the arcs: the
+# clock driver's into every arc, which the SDC leaves out for the views,
+# and a data driver's into that input's hold arc, which came out 0.11 ns
+# short at rst_n at the fast corner (0.543 against 0.653 ns). The views
+# read the SDC without its set_driving_cell lines.
+set file [open constraints/dbt_slice.func.sdc]
+set sdc [read $file]
+close $file
+if {![regsub -all -line {^set_driving_cell .*$} $sdc {} sdc]} {
+  error "no set_driving_cell line in constraints/dbt_slice.func.sdc"
+}
+set file [open $::env(OUT_LIB).sdc w]
+puts $file $sdc
+close $file
+read_constraints $::env(OUT_LIB).sdc
 
 set_routing_layers -signal $signal_layers -clock $signal_layers
 estimate_parasitics -placement

@@ -124,8 +124,7 @@ foreach bterm [$block getBTerms] {
 
 # One tie cell per load, then ABC's buffers go, and repair_design puts
 # back what the layout needs. A shared tie net would reach the scan
-# outputs, which the stitch needs on nets of their own, so the ties are
-# shared only after the stitch, in global placement.
+# outputs, which the stitch needs on nets of their own.
 foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
   set cell [lindex [split $tie /] 0]
   set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]

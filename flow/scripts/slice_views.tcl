@@ -16,7 +16,22 @@ set ::clock_tree_built 1
 # corner's capacitance scaling as at sign-off. The SDC follows the wires,
 # because it picks its port reference register from the clock arrivals.
 read_spef $::env(SPEF)
-read_constraints constraints/dbt_slice.func.sdc
+
+# With a driver, write_timing_model counts its delay into the arcs: the
+# clock driver's into every arc, which the SDC leaves out for the views,
+# and a data driver's into that input's hold arc, which came out 0.11 ns
+# short at rst_n at the fast corner (0.543 against 0.653 ns). The views
+# read the SDC without its set_driving_cell lines.
+set file [open constraints/dbt_slice.func.sdc]
+set sdc [read $file]
+close $file
+if {![regsub -all -line {^set_driving_cell .*$} $sdc {} sdc]} {
+  error "no set_driving_cell line in constraints/dbt_slice.func.sdc"
+}
+set file [open $::env(OUT_LIB).sdc w]
+puts $file $sdc
+close $file
+read_constraints $::env(OUT_LIB).sdc
 write_timing_model -library_name dbt_slice_$corner -cell_name dbt_slice $::env(OUT_LIB)
 
 # The Liberty gives only the earliest and the latest clock path, and the
