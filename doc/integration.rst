@@ -61,18 +61,21 @@ share.
 Clocks and resets
 -----------------
 
-``clk_core`` (8.32 ns) enters at the south centre and reaches the four
-slice clock pins through the H-tree in 2.238 to 2.240 ns at the slow corner
-and 1.178 to 1.179 ns at the fast one. The top's own ``clk_core`` registers
-are clocked at a mean of 4.11 ns (slow) and 2.17 ns (fast), and ``hclk``
-(25 ns, no phase relation) reaches its registers in 0.90 to 1.00 ns (slow)
-(run r15, flow figures after the tree). The slices' registers sit about
-0.9 ns later than the top's (slice pin plus 2.75 ns at the slow corner),
-which flat timing shows as hold misses at the link outputs and the slices'
-reset (see the pending list). The chip's clock only has to reach the two
-pins. Both resets assert asynchronously and are released through the
-block's own synchronisers. Their minimum low times are in the interface
-document.
+``clk_core`` (8.32 ns) enters at the south centre and reaches the four slice
+clock pins through the H-tree in 2.087 to 2.145 ns at the slow corner and
+0.912 to 0.935 ns at the fast one. The slices' registers follow the pin by a
+mean of 2.466 ns (slow) and 1.027 ns (fast), which each slice timing view
+gives in a comment on its first line, and the top's tree stage aims the
+top's own ``clk_core`` registers at that mean on placement estimates. On the
+final layout they are clocked at a mean of 4.149 ns (slow) and 1.839 ns
+(fast), so about 0.4 ns and 0.1 ns before the slices' registers, and
+``hclk`` (25 ns, no phase relation) reaches its registers in 1.00 to 1.11 ns
+(slow) (run r17, flow figures). Flat timing refers the block's ports to a
+slice register, so each link output carries one long delay cell, and each
+slice's ``rst_n`` two, for the derate between the two levels' clock paths.
+The chip's clock only has to reach the two pins. Both resets assert
+asynchronously and are released through the block's own synchronisers. Their
+minimum low times are in the interface document.
 
 Timing at the ports
 -------------------

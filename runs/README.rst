@@ -24,6 +24,8 @@ r12  dbt_slice from synthesis, budgets v2     GDS, routed views      +0.302  0  
 r13  dbt_core with port strip and merge       GDS, sign-off          +0.093  0       +0.165 / +0.042         0         0    block 8908.8 x 1502.04 um; IR 3.02% to 0.18% on r10's layout
 r14  whole sign-off of r12 and r13, flat      whole sign-off         -0.075  -0.075  +0.037 / -0.016         0         0    slice SIGNOFF PASS; top OPEN on slack; flat hold -0.230; IR top 0.176%
 r15  dbt_core with the two fixes, sign-off    whole sign-off         +0.135  0       +0.031 / +0.030         0         0    both levels SIGNOFF PASS; flat hold -0.141; utilisation 53.11%
+r16  clean run, shared tie cells (stopped)    slice ECO (stopped)    +0.274  0       -0.208 / -0.214         0         137  slice 52.88% routed; the ECO's 125 hold cells left 137 router violations
+r17  make signoff, flat-hold fixes            whole sign-off         +0.312  0       +0.114 / +0.023 flat    0         0    both levels SIGNOFF PASS, flat timing passes; utilisation 53.11% (slice of r12)
 ===  =======================================  =====================  ======  ======  ======================  ========  ===  =================================================================
 
 Overflow is that of global routing and DRC that of detailed routing; a

@@ -13,50 +13,54 @@ SRAMs.
 
 ![routed top](runs/images/dbt_core_routed.png)
 
-*The routed block (runs r12 and r15), 8908.8 x 1502.04 um: the port strip
+*The routed block (runs r12 and r17), 8908.8 x 1502.04 um: the port strip
 along the north edge, the four slices with their SRAM rows, and the band
 with the event-buffer SRAMs under the two branch points of the clock tree.*
 
-**Status: both levels stand SIGNOFF PASS in whole runs of the sign-off
-command (runs r14 and r15), but the design is not signed off.** Flat timing
-across both levels misses hold where they meet (-0.141 ns at the link
-outputs, -0.119 ns at the slices' reset), because the top's registers are
-clocked about 0.9 ns before the slices' registers, and the slice's
-utilisation is 53.11% against 53%. Both stand in `signoff/pending` with
-their figures and causes. `make signoff` has not been run end to end from a
-clean checkout, so no release has been made.
+**Status: the design is not signed off, because the slice's utilisation is
+53.11% against the specification's 53%.** In `make signoff` of run r17
+(commit `7bab593`) both levels say SIGNOFF PASS, and so do both runs with
+the release bars (`signoff run --release`). Flat timing across both levels,
+the budget record, scan shift, the four-state reset simulation, TM2.bR
+spacing and the IR sum pass. The utilisation stands in `signoff/pending`
+with its figure and the two attempts made. That run reused the slice's
+stages from the r12 build, whose inputs it found unchanged, so a run with
+every stage rebuilt from a clean checkout has not passed (r16, the one
+started, was stopped in the slice's ECO). No release has been named: the
+utilisation is open after two attempts, and the release waits for it and for
+that run.
 
 RTL freeze is declared at commit `8227fbb`, the last change to `rtl/`, which
-every run of this landing used.
+every run since used.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, slice | 8.32 ns, setup met | WNS +0.301 ns | r14 |
-| core clock, slow corner, top | 8.32 ns, setup met | WNS +0.135 ns | r15 |
-| hold, slice, slow / typical / fast | met | +0.117 / +0.066 / +0.030 ns, both modes | r14 |
-| hold and removal, top, slow / fast | met | +0.031 / +0.030 ns, both modes | r15 |
-| flat timing, both levels, both corners and modes | no violation | setup +0.087 ns; hold -0.141 ns (link outputs) and -0.119 ns (slice reset); six edge-strip paths pass, hold at least 0.539 ns | r15, open |
-| budget record | no negative flat slack | 1 negative, `rst_n` fast hold -0.119 ns (version 2) | r15, open |
-| slice utilisation | 53% | 53.11% (cells 0.771 mm2 and SRAMs 0.600 mm2 over a 2.582 mm2 core) | r12, r15, open |
-| plain channels between slices | at most 30 um | 20.00 um (three channels) | r14 |
-| outline | slice at most 2.62 mm2, block at most 13.4 mm2 | 2207.2 x 1179.36 um (2.603 mm2), 8908.8 x 1502.04 um (13.381 mm2, 5.93:1) | r14 |
+| core clock, slow corner, slice | 8.32 ns, setup met | WNS +0.301 ns | r14, r17 |
+| core clock, slow corner, top | 8.32 ns, setup met | WNS +0.312 ns | r17 |
+| hold, slice, slow / typical / fast | met | +0.117 / +0.066 / +0.030 ns, both modes | r14, r17 |
+| hold and removal, top, slow / typical / fast | met | +0.114 / +0.055 / +0.023 ns, both modes | r17 |
+| flat timing, both levels, both corners and modes | no violation | setup +0.312 ns, hold +0.023 ns; six edge-strip paths, hold at least 0.528 ns | r17 |
+| budget record | no negative flat slack | none negative, worst 0.115 ns (samples, fast hold) | r17 |
+| slice utilisation | 53% | 53.11% (cells 0.771 mm2 and SRAMs 0.600 mm2 over a 2.582 mm2 core) | r12, r17, open |
+| plain channels between slices | at most 30 um | 20.00 um (three channels) | r17 |
+| outline | slice at most 2.62 mm2, block at most 13.4 mm2 | 2207.2 x 1179.36 um (2.603 mm2), 8908.8 x 1502.04 um (13.381 mm2, 5.93:1) | r17 |
 | global route overflow | none | 0 at both levels | r12, r13 |
 | router violations, antennas | none | 0 and 0 at both levels | r12, r13 |
-| static IR drop | 3% (2% top, 1% slice) | top 0.176%, slice 0.065%, sum 0.185% | r14, r15 |
-| TM2.bR spacing | 5 um beside wide TopMetal2 | 0 places below 5 um (closest 5.97 um) | r14 |
-| DRC, LVS | clean | 0 and match at both levels (top: main deck, as at a release) | r14, r15 |
+| static IR drop | 3% (2% top, 1% slice) | top 0.189%, slice 0.065%, sum 0.186% | r17 |
+| TM2.bR spacing | 5 um beside wide TopMetal2 | 0 places below 5 um (closest 5.97 um) | r17 |
+| DRC, LVS | clean | 0 and match at both levels (top: main deck, as at a release) | r17 |
 | slice cells | about 18,000 (ceiling 36,000) | 25,507 synthesized, 34,399 placed | r14 |
-| top's own cells | about 13,000 (ceiling 26,000) | 5,275 synthesized, 11,118 placed | r15 |
-| power, sustained workload | . | slice 30.4 mW, block 133.2 mW (typical corner) | r14, r15 |
+| top's own cells | about 13,000 (ceiling 26,000) | 5,275 synthesized, 11,129 placed | r17 |
+| power, sustained workload | . | slice 30.4 mW, block 133.5 mW (typical corner) | r17 |
 | trigger throughput | 96/LANES cycles per trigger | 23.95 cycles at LANES = 4 (95.8 of 96) | r14 |
 | sustained workload at 510 crossings | no accept lost | dropped_triggers 0 | r04, r14 |
 | largest trigger latency | 12.7 us (509 crossings) | 510 crossings (12.72 us) | r04 |
 | read launch, empty trigger FIFO | at most 5 cycles | 3 or 4 cycles (test=latency) | r04 |
 | RTL coverage | 90% lines and branches | top 98.7% / 98.8%, slice 100% / 100% | r14 |
 | mutants | 85% all, 70% control | top 90% / 90%, slice 93.3% / 85%; 3 of the slice's 5 survivors proved equivalent | r11, r14 |
-| scan shift, every chain | every bit through | 21 chains of the top and 4 of the slice (r14 netlists; r15 has the same chains) | r14 |
+| scan shift, every chain | every bit through | 21 chains of the top and 4 of the slice, on the final netlists | r17 |
 
 Timing figures are sign-off's, with extracted parasitics, 5% OCV and, at
 the top, the slice's routed views. Power comes from the sustained workload's
@@ -84,8 +88,10 @@ The whole sign-off, which takes hours and runs outside CI:
     make signoff
 
 It builds both levels from the checkout to GDS (ECO rounds included), runs
-`signoff run` at each level (the top with two jobs, since its DRC deck runs
-its parts side by side), then the scan-shift simulation on the final
+`signoff run --record` at each level (the slice's beside the top's build,
+the top's with two jobs, since its DRC deck runs its parts side by side;
+`SIGNOFF_FLAGS="--record --release"` applies the release bars), then the
+scan-shift simulation on the final
 netlists, the four-state reset simulation, the equivalence proofs of the
 slice's surviving mutants and our own checks (`make own-checks`): flat
 timing across both levels, the budget record, the slice's utilisation and
@@ -133,11 +139,11 @@ Every miss of the sign-off command stands in `signoff/pending`, and the
 project's own checks that fail are there under keys without a colon. In
 short:
 
-- Flat timing and the budget record: the top's tree aims its registers at
-  the middle of the slice view's clock paths, about 0.9 ns before the
-  slices' registers, which breaks flat hold at the link outputs and at the
-  slices' `rst_n`. The aim should be the slice registers' mean.
-- Slice utilisation 53.11% against 53%. The sized tree took it from 55.5%.
+- Slice utilisation 53.11% against 53%. The sized tree took it from 55.5%
+  (r12). Sharing the tie cells after placement took it to 52.88% after
+  routing, but the new placement's tree left 58 hold misses, and the ECO's
+  125 hold cells stalled detailed routing at 137 violations (r16), so the
+  r12 slice stands.
 - The kit's extra DRC rules were run once on the r09 top and found 7
   minimum-area markers (Metal3, Metal4) where top routes meet slice pins
   at the slices' south edges. The top's sign-off runs the main deck only,
@@ -148,6 +154,7 @@ short:
 - The interface document records a hazard of the RTL: a strobe out of
   phase shortens a crossing so that one buffer row is never written, and a
   later window reads that row's stale samples without a flag.
-- `make signoff` from a clean checkout, `make handoff` and the release run
-  have not been made. Both levels' layouts were built by make from
-  committed scripts, stage by stage, at 8 threads.
+- `make signoff` of r17 rebuilt the top from synthesis but reused the
+  slice's r12 stages, which make found up to date. A run that rebuilds both
+  levels from an empty build folder has not passed: r16 was stopped in the
+  slice's ECO, with the tie sharing that has since been taken out.
