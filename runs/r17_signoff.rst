@@ -87,7 +87,10 @@ The proofs of the three slice mutants passed, and their control task
 failed as it must. The runs with the release bars::
 
   SIGNOFF PASS dbt_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
-  RELEASE_CORE
+  SIGNOFF PASS dbt_core: 31 passed; not applicable: frozen, rebuilt, faults
+
+In these the record check compared the figures with those that the runs of
+``make signoff`` had just written, and passed.
 
 ==================================  ====================  ====================
 figure                              r15                   r17
