@@ -143,7 +143,10 @@ short:
   (r12). Sharing the tie cells after placement took it to 52.88% after
   routing, but the new placement's tree left 58 hold misses, and the ECO's
   125 hold cells stalled detailed routing at 137 violations (r16), so the
-  r12 slice stands.
+  r12 slice stands. Sharing them on the placed slice without moving any
+  other cell kept r12's tree exactly and took 4,667 um2 off (r18, judged
+  after the tree only), which would give about 52.93%. It is not in the flow
+  yet, because routing and sign-off were not run on it.
 - The kit's extra DRC rules were run once on the r09 top and found 7
   minimum-area markers (Metal3, Metal4) where top routes meet slice pins
   at the slices' south edges. The top's sign-off runs the main deck only,
