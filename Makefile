@@ -81,7 +81,7 @@ $(eval $(call stage,$(SLICE)/3_repair.odb,$(SLICE)/3_global.odb flow/scripts/rep
   THREADS=$(THREADS) SETTINGS=flow/slice_settings.tcl IN_DB=$(SLICE)/3_global.odb OUT_DB=$(SLICE)/3_repair.odb MACROS=$(SLICE_MACROS) \
     SDC=constraints/dbt_slice.func.sdc $(OPENROAD) flow/scripts/repair.tcl))
 
-$(eval $(call stage,$(SLICE)/3_place.odb,$(SLICE)/3_repair.odb flow/scripts/detail_place.tcl $(SLICE_COMMON) $(SLICE_SDC),3_place.log,\
+$(eval $(call stage,$(SLICE)/3_place.odb,$(SLICE)/3_repair.odb flow/scripts/detail_place.tcl flow/scripts/share_ties.tcl $(SLICE_COMMON) $(SLICE_SDC),3_place.log,\
   THREADS=$(THREADS) SETTINGS=flow/slice_settings.tcl IN_DB=$(SLICE)/3_repair.odb OUT_DB=$(SLICE)/3_place.odb OUT_DEF=$(SLICE)/3_place.def \
     MACROS=$(SLICE_MACROS) SDC=constraints/dbt_slice.func.sdc $(OPENROAD) flow/scripts/detail_place.tcl))
 

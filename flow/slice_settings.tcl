@@ -47,6 +47,14 @@ set pin_length 1.0
 set tm1_strap_width 6.0
 set tm1_strap_pitch [expr {2 * $strip_pitch}]
 
+# Placement
+
+# Synthesis gives every constant input its own tie cell (828 in the slice).
+# After detailed placement, ties of one kind within this distance share one
+# cell, up to this many loads. Nothing moves, so the tree sees the same sinks.
+set tie_share_radius 30.0
+set tie_share_fanout 8
+
 # Routing
 
 # Signals stay on Metal1 to Metal5. Metal2 and Metal3 get most of the

@@ -20,6 +20,12 @@ repair_setup
 detailed_placement
 check_placement -verbose
 
+if {[info exists tie_share_radius]} {
+  set block [ord::get_db_block]
+  source flow/scripts/share_ties.tcl
+  check_placement -verbose
+}
+
 # supplies of the new cells
 global_connect
 check_supplies
