@@ -235,8 +235,10 @@ include flow/slice_route.mk
 # PASS and every own check passes. The slice's sign-off runs beside the
 # top's build, and the top's starts once the slice's has ended, so that the
 # two runs never write runs/signoff.csv at once. Each run records its
-# figures there (--record), which the record check compares later runs
-# with. A release adds --release to the flags.
+# figures there (--record), which the record check of later runs and of
+# the release bars compares with. The release bars (make release) run
+# after a whole make signoff, in folders of their own, since signoff does
+# not record and apply the release bars in one run.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_THREADS ?= 4
 SIGNOFF_FLAGS ?= --record
@@ -249,7 +251,7 @@ SIGNOFF_THREADS_dbt_core ?= 2
 LEVEL_SIGNOFF = signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) -j $(SIGNOFF_THREADS_$(1)) $(SIGNOFF_FLAGS) \
   > $(SIGNOFF_OUT)/$(1).log 2>&1; tail -1 $(SIGNOFF_OUT)/$(1).log; tail -1 $(SIGNOFF_OUT)/$(1).log | grep -q "SIGNOFF PASS"
 
-.PHONY: signoff handoff power-sources
+.PHONY: signoff release handoff power-sources
 signoff:
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
 	$(MAKE) gds-slice views-slice || status=1; \
@@ -263,6 +265,17 @@ signoff:
 	$(MAKE) mutant-proofs || status=1; \
 	$(MAKE) own-checks SLICE_SIGNOFF_OUT=$(SIGNOFF_OUT)/dbt_slice CORE_SIGNOFF_OUT=$(SIGNOFF_OUT)/dbt_core || status=1; \
 	if [ $$status -eq 0 ]; then echo "PASS signoff"; else echo "FAIL signoff"; fi; \
+	exit $$status
+
+# The release bars at both levels, on the databases of the last make signoff
+RELEASE_OUT := build/release
+RELEASE_LEVEL = signoff run signoff/$(1).toml --release --out $(RELEASE_OUT)/$(1) -j $(SIGNOFF_THREADS_$(1)) \
+  > $(RELEASE_OUT)/$(1).log 2>&1; tail -1 $(RELEASE_OUT)/$(1).log; tail -1 $(RELEASE_OUT)/$(1).log | grep -q "SIGNOFF PASS"
+release:
+	@mkdir -p $(RELEASE_OUT); status=0; \
+	( $(call RELEASE_LEVEL,dbt_slice) ) & slice_run=$$!; \
+	( $(call RELEASE_LEVEL,dbt_core) ) || status=1; \
+	wait $$slice_run || status=1; \
 	exit $$status
 
 # The top's feed points in its sign-off configuration follow the grid.

@@ -155,8 +155,9 @@ set delay_cells {}
 foreach corner {slow fast typ} {
   foreach path [find_timing_paths -scenes $corner -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin] {
     foreach point [get_property $path points] {
+      # A port pin gives every cell on its net, so only instance pins count.
       set cell [get_cells -quiet -of_objects [get_property $point pin]]
-      if {[llength $cell] && [dict exists $shorter [get_property $cell ref_name]] && [get_full_name $cell] ni $delay_cells} {
+      if {[llength $cell] == 1 && [dict exists $shorter [get_property $cell ref_name]] && [get_full_name $cell] ni $delay_cells} {
         lappend delay_cells [get_full_name $cell]
       }
     }

@@ -89,15 +89,16 @@ The whole sign-off, which takes hours and runs outside CI:
 
 It builds both levels from the checkout to GDS (ECO rounds included), runs
 `signoff run --record` at each level (the slice's beside the top's build,
-the top's with two jobs, since its DRC deck runs its parts side by side;
-`SIGNOFF_FLAGS="--record --release"` applies the release bars), then the
-scan-shift simulation on the final
-netlists, the four-state reset simulation, the equivalence proofs of the
+the top's with two jobs, since its DRC deck runs its parts side by side),
+then the scan-shift simulation on the final netlists, the four-state reset simulation, the equivalence proofs of the
 slice's surviving mutants and our own checks (`make own-checks`): flat
 timing across both levels, the budget record, the slice's utilisation and
 the channel widths, TopMetal2 spacing (TM2.bR) on the top's GDS, and the
 sum of both levels' IR drop. It fails unless each level says SIGNOFF PASS
-and every own check passes. `make handoff` then collects the hand-off views
+and every own check passes. `make release` then runs `signoff run
+--release` at both levels on the same databases, in `build/release`, since
+signoff does not record and apply the release bars in one run. `make
+handoff` collects the hand-off views
 in `build/handoff` (see the integration notes).
 
 Other targets, by stage: `synth-slice`, `place-slice`, `cts-slice`,
