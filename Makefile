@@ -205,6 +205,7 @@ mutant-proofs:
 	@mkdir -p build/formal/mutants
 	python3 formal/mutants/mutate.py build/formal/mutants/gates
 	MUTANT_DIR=build/formal/mutants/gates sby -f -j 3 --prefix build/formal/mutants/slice formal/mutants/slice_mutants.sby
+	MUTANT_DIR=build/formal/mutants/gates sby -f -j 3 --prefix build/formal/mutants/store formal/mutants/store_mutant.sby
 
 # Slice-to-merge credit link: no word lost, repeated or reordered
 formal:

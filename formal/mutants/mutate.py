@@ -86,11 +86,23 @@ def last_on_first(lane):
              f"            a_last <= run_active && (run_count == LAST_COUNT || LANE == {lane} && run_count == 5'd0);\n")]
 
 
+def falling_row(window, row):
+    """One row of the window store loads at the falling edge: its gating cell's clock is inverted.
+
+    The clock_gate instance passes its clock straight to the cell's CLK pin, so inverting it
+    at the instance of that one row is the tool's mutant.
+    """
+    return [("window_store.sv",
+             "                .clk         (clk),\n",
+             f"                .clk         (w == {window} && r == {row} ? ~clk : clk),\n")]
+
+
 MUTANTS = {
     # survivors of the slice's mutants check
     "lane1_pedestal": pedestal_stuck(1),
     "lane2_pedestal": pedestal_stuck(2),
     "lane3_active": active_without_reset(3),
+    "window1_row1_falling": falling_row(1, 1),
     # the split run_active block with every lane still reset, which must prove
     "active_split": active_without_reset(4),
     # mutants that change outputs, whose proofs must fail
