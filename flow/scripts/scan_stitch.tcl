@@ -59,8 +59,12 @@ foreach inst [array names clock_of] {
 }
 
 # segments that stay together: a leader and the flops it feeds in turn
+# The flops are taken by name. The handles that key clock_of are addresses,
+# which change from run to run, and in that order two runs of one commit
+# stitched different chains (runs r19 and r21).
+set flops [lmap pair [lsort -index 0 [lmap inst [array names clock_of] {list [$inst getName] $inst}]] {lindex $pair 1}]
 set segments {}
-foreach inst [lsort [array names clock_of]] {
+foreach inst $flops {
   if {[info exists led($inst)] || [info exists placed($inst)]} continue
   set segment {}
   while {1} {
@@ -71,7 +75,7 @@ foreach inst [lsort [array names clock_of]] {
   }
   lappend segments $segment
 }
-foreach inst [lsort [array names clock_of]] {
+foreach inst $flops {
   if {![info exists placed($inst)]} {
     lappend segments [list $inst]
     set placed($inst) 1
