@@ -310,6 +310,17 @@ drive its inputs, because the read path wants the SRAM clock early and the
 write inputs need about 1 ns of hold at the slow corner. ``hclk`` clocks
 only the AHB slave and its half of the bridge.
 
+Inside the slice the tree is built from two buffer sizes, ``sg13g2_buf_8``
+for the root and trunk and ``sg13g2_buf_4`` for leaf clusters of at most 8
+sinks (the kit's fanout limit), so it takes about 48,000 um2. A tree of
+``sg13g2_buf_16`` alone took 111,500 um2 (run r08), 4.3 points of the
+slice's utilisation. Each SRAM clock is taken from the branch that reaches
+1.1 ns before the mean arrival at the slice's registers, through a buffer
+of its own beside the pin, because the SRAM read path is the slice's
+longest and its write inputs need about 1 ns of hold at the slow corner.
+In run r19 the registers' mean arrival was 2.753 ns at slow and the four
+SRAM clocks arrived at 1.612 to 1.623 ns.
+
 The core reset reaches each slice from a distribution register of its own,
 cleared asynchronously by the raw ``rst_core_n`` and released by the core's
 synchronizer, so the slices are reset with the clock stopped and leave reset
@@ -370,6 +381,17 @@ block width       128 p                8908.8 um
 block height      slice + 300 + 22.68  1502.04 um
 aspect ratio      .                    5.93
 ================  ===================  ==================
+
+The 18% of growth is what the slice can take within 53%. In run r19 the
+routed slice came to 52.94%, with 0.766 mm2 of cells and 0.600 mm2 of SRAMs
+over a core of 2.582 mm2. Besides the sized clock tree below, this needs
+the tie cells shared. Synthesis gives every constant input a tie cell of its
+own, 828 in the slice, and after detailed placement ties of one kind within
+30 um of each other share one cell, up to 8 loads. That leaves 185 and saves
+4,667 um2 (0.18 points). No other cell moves, so the clock tree sees the
+same sinks as without the sharing. Sharing them during global placement
+instead moved the registers, and the new tree left hold misses whose repair
+cells stalled detailed routing (run r16).
 
 Two SRAMs side by side need 1569 um, so the slice keeps gaps of 159.4 um at
 the west and east and 319.5 um in the middle. The north SRAM row (SRAMs 0 and

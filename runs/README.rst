@@ -27,7 +27,9 @@ r15  dbt_core with the two fixes, sign-off    whole sign-off         +0.135  0  
 r16  clean run, shared tie cells (stopped)    slice ECO (stopped)    +0.274  0       -0.208 / -0.214         0         137  slice 52.88% routed; the ECO's 125 hold cells left 137 router violations
 r17  make signoff, flat-hold fixes            whole sign-off         +0.312  0       +0.114 / +0.023 flat    0         0    both levels SIGNOFF PASS, flat timing passes; utilisation 53.11% (slice of r12)
 r18  ties shared on the placed slice (trial)  clock tree             +0.063  0       +0.109 / +0.048         .         .    design area 1,360,150 um2 (r12 1,364,816), same tree as r12
+r19  make signoff from an empty build         whole sign-off         +0.324  0       +0.104 / +0.027 flat    0         0    both levels SIGNOFF PASS, every own check passes; utilisation 52.94%, 185 tie cells
 r20  mutant 11 proved under window_ctrl       RTL                    .       .       .                       .         .    4 of the slice's 5 survivors answered by proofs; mutant 3 left
+r21  the same flow again (stopped)            slice ECO (stopped)    +0.213  0       -0.085 / -0.169         0         .    13 flops in other chain places than r19; ECO round 0 79 violations against 32
 ===  =======================================  =====================  ======  ======  ======================  ========  ===  =================================================================
 
 Overflow is that of global routing and DRC that of detailed routing; a

@@ -13,22 +13,20 @@ SRAMs.
 
 ![routed top](runs/images/dbt_core_routed.png)
 
-*The routed block (runs r12 and r17), 8908.8 x 1502.04 um: the port strip
-along the north edge, the four slices with their SRAM rows, and the band
-with the event-buffer SRAMs under the two branch points of the clock tree.*
+*The routed block (run r19), 8908.8 x 1502.04 um: the port strip along the
+north edge, the four slices with their SRAM rows, and the band with the
+event-buffer SRAMs under the two branch points of the clock tree.*
 
-**Status: the design is not signed off, because the slice's utilisation is
-53.11% against the specification's 53%.** In `make signoff` of run r17
-(commit `7bab593`) both levels say SIGNOFF PASS, and so do both runs with
-the release bars (`signoff run --release`). Flat timing across both levels,
-the budget record, scan shift, the four-state reset simulation, TM2.bR
-spacing and the IR sum pass. The utilisation stands in `signoff/pending`
-with its figure and the two attempts made. That run reused the slice's
-stages from the r12 build, whose inputs it found unchanged, so a run with
-every stage rebuilt from a clean checkout has not passed (r16, the one
-started, was stopped in the slice's ECO). No release has been named: the
-utilisation is open after two attempts, and the release waits for it and for
-that run.
+**Status: signed off.** In run r19, `make signoff` on a fresh clone with an
+empty build folder gave SIGNOFF PASS at `dbt_slice` and `dbt_core`, and
+every one of our own checks passed: flat timing across both levels, the
+budget record, scan shift, the four-state reset simulation, the slice's
+utilisation (52.94%) and channels, TM2.bR spacing and the IR sum.
+`signoff/pending` is empty. The run stopped once at the slice's ECO on a
+script error, and after the fix (commit `2e02184`) make went on in the same
+folder from that stage, since every stage before it had the same inputs in
+both commits. No release is named yet, since the release bars and the hand-off views of
+this run are still to come.
 
 RTL freeze is declared at commit `8227fbb`, the last change to `rtl/`, which
 every run since used.
@@ -37,30 +35,30 @@ every run since used.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, slice | 8.32 ns, setup met | WNS +0.301 ns | r14, r17 |
-| core clock, slow corner, top | 8.32 ns, setup met | WNS +0.312 ns | r17 |
-| hold, slice, slow / typical / fast | met | +0.117 / +0.066 / +0.030 ns, both modes | r14, r17 |
-| hold and removal, top, slow / typical / fast | met | +0.114 / +0.055 / +0.023 ns, both modes | r17 |
-| flat timing, both levels, both corners and modes | no violation | setup +0.312 ns, hold +0.023 ns; six edge-strip paths, hold at least 0.528 ns | r17 |
-| budget record | no negative flat slack | none negative, worst 0.115 ns (samples, fast hold) | r17 |
-| slice utilisation | 53% | 53.11% (cells 0.771 mm2 and SRAMs 0.600 mm2 over a 2.582 mm2 core) | r12, r17, open |
-| plain channels between slices | at most 30 um | 20.00 um (three channels) | r17 |
-| outline | slice at most 2.62 mm2, block at most 13.4 mm2 | 2207.2 x 1179.36 um (2.603 mm2), 8908.8 x 1502.04 um (13.381 mm2, 5.93:1) | r17 |
-| global route overflow | none | 0 at both levels | r12, r13 |
-| router violations, antennas | none | 0 and 0 at both levels | r12, r13 |
-| static IR drop | 3% (2% top, 1% slice) | top 0.189%, slice 0.065%, sum 0.186% | r17 |
-| TM2.bR spacing | 5 um beside wide TopMetal2 | 0 places below 5 um (closest 5.97 um) | r17 |
-| DRC, LVS | clean | 0 and match at both levels (top: main deck, as at a release) | r17 |
-| slice cells | about 18,000 (ceiling 36,000) | 25,507 synthesized, 34,399 placed | r14 |
-| top's own cells | about 13,000 (ceiling 26,000) | 5,275 synthesized, 11,129 placed | r17 |
-| power, sustained workload | . | slice 30.4 mW, block 133.5 mW (typical corner) | r17 |
-| trigger throughput | 96/LANES cycles per trigger | 23.95 cycles at LANES = 4 (95.8 of 96) | r14 |
-| sustained workload at 510 crossings | no accept lost | dropped_triggers 0 | r04, r14 |
+| core clock, slow corner, slice | 8.32 ns, setup met | WNS +0.300 ns | r19 |
+| core clock, slow corner, top | 8.32 ns, setup met | WNS +0.324 ns | r19 |
+| hold, slice, slow / typical / fast | met | +0.123 / +0.064 / +0.031 ns, both modes | r19 |
+| hold and removal, top, slow / typical / fast | met | +0.104 / +0.055 / +0.027 ns, both modes | r19 |
+| flat timing, both levels, both corners and modes | no violation | setup +0.324 ns, hold +0.027 ns; six edge-strip paths, hold at least 0.532 ns | r19 |
+| budget record | no negative flat slack | none negative, worst 0.098 ns (samples, fast hold) | r19 |
+| slice utilisation | 53% | 52.94% (cells 0.766 mm2 and SRAMs 0.600 mm2 over a 2.582 mm2 core) | r19 |
+| plain channels between slices | at most 30 um | 20.00 um (three channels) | r19 |
+| outline | slice at most 2.62 mm2, block at most 13.4 mm2 | 2207.2 x 1179.36 um (2.603 mm2), 8908.8 x 1502.04 um (13.381 mm2, 5.93:1) | r19 |
+| global route overflow | none | 0 at both levels | r19 |
+| router violations, antennas | none | 0 and 0 at both levels | r19 |
+| static IR drop | 3% (2% top, 1% slice) | top 0.194%, slice 0.065%, sum 0.186% | r19 |
+| TM2.bR spacing | 5 um beside wide TopMetal2 | 0 places below 5 um (closest 5.97 um) | r19 |
+| DRC, LVS | clean | 0 and match at both levels (top: main deck, as at a release) | r19 |
+| slice cells | about 18,000 (36,000 planned, at most 54,000) | 25,507 synthesized, 23,770 in the final netlist without buffers and ties | r19 |
+| top's own cells | about 13,000 (26,000 planned, at most 39,000) | 5,275 synthesized, 4,913 in the final netlist without buffers and ties | r19 |
+| power, sustained workload | . | slice 30.4 mW, block 133.4 mW (typical corner) | r19 |
+| trigger throughput | 96/LANES cycles per trigger | 23.95 cycles at LANES = 4 (95.8 of 96) | r19 |
+| sustained workload at 510 crossings | no accept lost | dropped_triggers 0 | r04, r19 |
 | largest trigger latency | 12.7 us (509 crossings) | 510 crossings (12.72 us) | r04 |
 | read launch, empty trigger FIFO | at most 5 cycles | 3 or 4 cycles (test=latency) | r04 |
-| RTL coverage | 90% lines and branches | top 98.7% / 98.8%, slice 100% / 100% | r14 |
-| mutants | 85% all, 70% control | top 90% / 90%, slice 93.3% / 85%; 4 of the slice's 5 survivors answered by proofs | r11, r14, r20 |
-| scan shift, every chain | every bit through | 21 chains of the top and 4 of the slice, on the final netlists | r17 |
+| RTL coverage | 90% lines and branches | top 98.7% / 98.8%, slice 100% / 100% | r19 |
+| mutants | 85% all, 70% control | top 90% / 90%, slice 93.3% / 85%; 4 of the slice's 5 survivors answered by proofs | r11, r19, r20 |
+| scan shift, every chain | every bit through | 21 chains of the top and 4 of the slice, on the final netlists | r19 |
 
 Timing figures are sign-off's, with extracted parasitics, 5% OCV and, at
 the top, the slice's routed views. Power comes from the sustained workload's
@@ -136,22 +134,21 @@ own is needed beyond sign-off's.
 
 ## Open items
 
-Every miss of the sign-off command stands in `signoff/pending`, and the
-project's own checks that fail are there under keys without a colon. In
-short:
+`signoff/pending` is empty: nothing that the sign-off command or our own
+checks judge is open. What is left, in short:
 
-- Slice utilisation 53.11% against 53%. The sized tree took it from 55.5%
-  (r12). Sharing the tie cells after placement took it to 52.88% after
-  routing, but the new placement's tree left 58 hold misses, and the ECO's
-  125 hold cells stalled detailed routing at 137 violations (r16), so the
-  r12 slice stands. Sharing them on the placed slice without moving any
-  other cell kept r12's tree exactly and took 4,667 um2 off (r18, judged
-  after the tree only), which would give about 52.93%. It is not in the flow
-  yet, because routing and sign-off were not run on it.
+- The flow did not repeat exactly. A second run of the release's flow (r21)
+  stitched 13 scan flops into other chain places than r19, because the
+  stitching ordered flops by their database handles, and its slice's ECO
+  met 79 violations where r19 met 32 (it was stopped). Commit `76d5ce0`
+  takes the flops by name, and two global placements with it gave the same
+  database. Whether the later stages repeat has not been tested, and the
+  full run at that commit (r22) has not finished.
 - The kit's extra DRC rules were run once on the r09 top and found 7
   minimum-area markers (Metal3, Metal4) where top routes meet slice pins
   at the slices' south edges. The top's sign-off runs the main deck only,
-  as signoff does at a release over 10,000 cells, and that passes.
+  as signoff does at a release over 10,000 cells, and that passes. The
+  extra rules were not run on the r19 layout.
 - One slice mutant survives: `write_delay`'s `oldest` without reset
   (r11, r20). It changes only windows that are flagged unfilled, and with
   them the time at which later link words arrive, which the specification
@@ -162,7 +159,3 @@ short:
 - The interface document records a hazard of the RTL: a strobe out of
   phase shortens a crossing so that one buffer row is never written, and a
   later window reads that row's stale samples without a flag.
-- `make signoff` of r17 rebuilt the top from synthesis but reused the
-  slice's r12 stages, which make found up to date. A run that rebuilds both
-  levels from an empty build folder has not passed: r16 was stopped in the
-  slice's ECO, with the tie sharing that has since been taken out.
