@@ -41,8 +41,8 @@ the slices and half a channel at each end. Its LEF has obstructions on
 Metal1 to Metal5 and its supply pins on TopMetal1. Its Liberty views (slow,
 typical, fast, each written in an OpenROAD session of its own) hold its
 routed clock tree with the clock pin undriven, so they give the latency from
-the slice's clock pin to its registers: 2.753 ns at the slow corner and
-1.216 ns at the fast one to the registers' mean (run r12).
+the slice's clock pin to its registers: 2.465 ns at the slow corner and
+1.026 ns at the fast one to the registers' mean (run r19).
 
 Power
 -----
@@ -62,17 +62,17 @@ Clocks and resets
 -----------------
 
 ``clk_core`` (8.32 ns) enters at the south centre and reaches the four slice
-clock pins through the H-tree in 2.087 to 2.145 ns at the slow corner and
-0.912 to 0.935 ns at the fast one. The slices' registers follow the pin by a
-mean of 2.466 ns (slow) and 1.027 ns (fast), which each slice timing view
+clock pins through the H-tree in 2.236 to 2.238 ns at the slow corner and
+1.177 to 1.179 ns at the fast one. The slices' registers follow the pin by a
+mean of 2.465 ns (slow) and 1.026 ns (fast), which each slice timing view
 gives in a comment on its first line, and the top's tree stage aims the
-top's own ``clk_core`` registers at that mean on placement estimates. On the
-final layout they are clocked at a mean of 4.149 ns (slow) and 1.839 ns
-(fast), so about 0.4 ns and 0.1 ns before the slices' registers, and
-``hclk`` (25 ns, no phase relation) reaches its registers in 1.00 to 1.11 ns
-(slow) (run r17, flow figures). Flat timing refers the block's ports to a
-slice register, so each link output carries one long delay cell, and each
-slice's ``rst_n`` two, for the derate between the two levels' clock paths.
+top's own ``clk_core`` registers at that mean. After the tree they are
+clocked at a mean of 4.384 ns (slow) and 2.322 ns (fast), and the band's
+SRAM clock pins at 4.474 to 4.476 ns (slow). These are the tree stage's
+figures on placement wires (run r19). ``hclk`` (25 ns, no phase relation)
+clocks only the AHB slave and its half of the bridge. Flat timing refers the
+block's ports to a slice register, so each link output carries one long
+delay cell, and each slice's ``rst_n`` two, for the derate between the two levels' clock paths.
 The chip's clock only has to reach the two pins. Both resets assert
 asynchronously and are released through the block's own synchronisers. Their
 minimum low times are in the interface document.
@@ -117,4 +117,4 @@ the slow, typical and fast corners, the final netlists and the parasitics
 that sign-off extracted, the SDC of each level and mode with the budgets
 written out, both versions of the slice budgets, the flat timing reports and
 the budget record, and a manifest with a checksum per file and the commit
-that made them. The block is not signed off yet (see the pending list).
+that made them.

@@ -301,8 +301,8 @@ for the flops, one for the clock gates), each behind a chain of stages built
 from the same wire and buffers as the H-tree, so that they track the tree
 across corners. The chains are balanced to the slices' register arrival, the
 slice pin plus the mean latency of the slice's registers, which each slice
-timing view carries as a comment (2.47 ns at slow and 1.03 ns at fast on
-the r12 slice), since the Liberty gives only the earliest and latest clock
+timing view carries as a comment (2.465 ns at slow and 1.026 ns at fast
+on the slice of run r19), since the Liberty gives only the earliest and latest clock
 paths and the SRAMs' early clocks set the earliest. Each band
 SRAM takes its clock from the branch point above it, through a chain of the
 same stages aimed at the earliest of the registers that read the SRAM or

@@ -12,6 +12,7 @@ Commands, in a clone with nothing in ``build/``::
   git pull                                            # to 2e02184
   make signoff
   make release
+  make handoff
 
 The first call stopped twice. signoff refuses ``--record`` and ``--release``
 in one run ("CI and releases compare figures with the record; write it in a
@@ -100,6 +101,45 @@ power, slice / block (typical, workload)      30.4 / 133.5 mW   30.4 / 133.4 mW
 Slack figures are in ns. The worst slice hold path is a scan hop inside the
 window store, the top's a write address of the odd event-buffer SRAM, and
 the budget record's worst group the samples at the fast corner.
+
+Release bars and hand-off
+-------------------------
+
+``make release`` then ran ``signoff run --release`` at both levels on the
+same databases, in folders of their own, and ``make handoff`` collected the
+views, all in the same clone at commit ``2e02184``::
+
+  SIGNOFF PASS dbt_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS dbt_core: 31 passed; not applicable: frozen, rebuilt, faults
+  PASS  record       22 of 22 items passed        (dbt_slice)
+  PASS  record       24 of 24 items passed        (dbt_core)
+  note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+The record check compared each level's figures with the rows that this
+run's ``--record`` had written to ``runs/signoff.csv``, which is why the
+hand-off manifest names the commit "with uncommitted changes": that file
+is the only one the run changed. The manifest, with a checksum for each of
+its 51 files, is ``r19_handoff_manifest.txt`` beside this record (written
+by ``make handoff``).
+
+Every figure of the README's targets table that names r19 was read from
+this run's reports:
+
+===================================================  ===============================================
+README figure                                        read from
+===================================================  ===============================================
+setup, hold and removal at both levels               the ``slack`` items of each level's report
+flat timing, edge paths                              ``build/checks/flat-timing.out``
+budget record                                        ``build/checks/budget_record.rst``
+utilisation, channels                                ``build/checks/util-channels.out``
+outline, router and antenna counts                   the ``goals``, ``routing`` and ``antenna`` checks
+global route overflow                                the final congestion report of each route log
+IR drop and its sum                                  the ``ir`` check and ``build/checks/ir-sum.out``
+TM2.bR, DRC, LVS                                     ``build/checks/tm2-spacing.out``, ``drc``, ``lvs``
+cells, power, throughput, coverage, mutants          the ``size``, ``power``, ``bench``, ``coverage``
+                                                     and ``mutants`` checks
+scan shift                                           ``make scan-sim`` in this run
+===================================================  ===============================================
 
 Not checked
 -----------

@@ -25,8 +25,15 @@ utilisation (52.94%) and channels, TM2.bR spacing and the IR sum.
 `signoff/pending` is empty. The run stopped once at the slice's ECO on a
 script error, and after the fix (commit `2e02184`) make went on in the same
 folder from that stage, since every stage before it had the same inputs in
-both commits. No release is named yet, since the release bars and the hand-off views of
-this run are still to come.
+both commits.
+
+**Release 1.0 is commit `2e02184`.** In the same clone, `make release`
+(`signoff run --release` at both levels, each comparing its figures with
+the run's record) said SIGNOFF PASS at both levels, and `make handoff`
+wrote the hand-off views, which the record of r19 lists. Later commits add
+the proof of mutant 11 (r20), take the scan flops by name because a second
+run of the same flow stitched other chains (r21), and update the
+documents.
 
 RTL freeze is declared at commit `8227fbb`, the last change to `rtl/`, which
 every run since used.
