@@ -105,7 +105,10 @@ We found no output whose content or order the specification gives that the
 mutant can change. Its ``oldest`` row only reaches the SRAM write port, and
 only until the first capture after a core reset, so it changes just row 509
 as written at the first write slot. Windows that read that row before
-crossing 509 rewrites it are unfilled and send no cluster words. If an
+crossing 509 rewrites it are flagged unfilled, and the event builder drops
+their clusters. Their other rows hold what the SRAM kept from before the
+reset, in the design as well, so the number of cluster words of an unfilled
+trigger is not defined for the design either. If an
 out-of-phase strobe skips that rewrite, a filled window reads row 509, and
 the specification (*Interface of the tagger core*, section Fast commands and
 samples) gives its content only as the crossing written there 512 crossings
@@ -115,9 +118,8 @@ the time at which its credit returns. Under a link stall that can move a
 later trigger past its slack and change its ``overwritten`` flag, LOST or the
 drops at the trigger FIFO. The merge's timing is not specified, though, and
 the reference model times a flagged trigger as if every slice sent one
-empty word, so a
-bench case there would check timing rather than the specification. Mutant 3
-stays a survivor.
+empty word, so a bench case there would check timing rather than the
+specification. Mutant 3 stays a survivor.
 
 Not done
 --------

@@ -23,5 +23,17 @@ name (commit ``76d5ce0``). Two global placements of r21's slice floorplan
 with the fix, at 4 threads, wrote the same scan chain file and a
 ``3_global.odb`` with the same checksum.
 
-Not checked: whether the stages after global placement repeat exactly. A
-full run at the fixed commit (r22) was started after this one.
+A full run at the fixed commit (r22, a fresh clone with an empty build
+folder, 8 threads) then wrote the same scan chain file as those two
+placements, so the order no longer depends on the run or on the thread
+count. Its chains differ from r19's in 13 flops and from r21's too, and
+its slice's ECO started much like r21's::
+
+  r22  round 0: build/dbt_slice/5_route.odb has 83 violations (setup 0 hold 58 slew 20 capacitance 5 fanout 3)
+
+so r19's six hold misses at the start of the ECO came with its chain order,
+and the usual case is closer to sixty. r22's round 0 was still in detailed
+routing (123 violations after its fourth pass) when this record was
+written, and the run has not finished.
+
+Not checked: whether the stages after global placement repeat exactly.

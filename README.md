@@ -149,8 +149,11 @@ checks judge is open. What is left, in short:
   stitching ordered flops by their database handles, and its slice's ECO
   met 79 violations where r19 met 32 (it was stopped). Commit `76d5ce0`
   takes the flops by name, and two global placements with it gave the same
-  database. Whether the later stages repeat has not been tested, and the
-  full run at that commit (r22) has not finished.
+  database, and the full run at that commit (r22) wrote the same chains
+  again. Its slice's ECO started with 58 hold misses, as r21's did, against
+  r19's 6, so r19's easy ECO came with its chain order. r22 has not
+  finished, and whether the stages after global placement repeat has not
+  been tested.
 - The kit's extra DRC rules were run once on the r09 top and found 7
   minimum-area markers (Metal3, Metal4) where top routes meet slice pins
   at the slices' south edges. The top's sign-off runs the main deck only,
