@@ -30,6 +30,7 @@ r18  ties shared on the placed slice (trial)  clock tree             +0.063  0  
 r19  make signoff from an empty build         whole sign-off         +0.324  0       +0.104 / +0.027 flat    0         0    both levels SIGNOFF PASS, every own check passes; utilisation 52.94%, 185 tie cells
 r20  mutant 11 proved under window_ctrl       RTL                    .       .       .                       .         .    4 of the slice's 5 survivors answered by proofs; mutant 3 left
 r21  the same flow again (stopped)            slice ECO (stopped)    +0.213  0       -0.085 / -0.169         0         .    13 flops in other chain places than r19; ECO round 0 79 violations against 32
+r22  make signoff, chains by name             slice ECO (running)    +0.221  0       -0.109 / -0.167         0         .    same chains as two placements of the fix (record r21); ECO round 0 83 violations
 ===  =======================================  =====================  ======  ======  ======================  ========  ===  =================================================================
 
 Overflow is that of global routing and DRC that of detailed routing; a
