@@ -32,8 +32,8 @@ its slice's ECO started much like r21's::
   r22  round 0: build/dbt_slice/5_route.odb has 83 violations (setup 0 hold 58 slew 20 capacitance 5 fanout 3)
 
 so r19's six hold misses at the start of the ECO came with its chain order,
-and the usual case is closer to sixty. r22's round 0 was still in detailed
-routing (123 violations after its fourth pass) when this record was
-written, and the run has not finished.
+and the usual case is closer to sixty. r22's round 0 had run for an hour
+and was in the detailed routing after its antenna repair (96 violations)
+when this record was written. The run has not finished.
 
 Not checked: whether the stages after global placement repeat exactly.
