@@ -99,9 +99,6 @@ module ahb_slave (
       address_error <= 1'b0;
       latency_write <= 1'b0;
       request <= 1'b0;
-      request_kind <= KIND_LOCAL;
-      request_index <= 7'd0;
-      request_write <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -111,9 +108,6 @@ module ahb_slave (
             ahb_hreadyout <= 1'b0;
             address_error <= !word_access || !(local_register || pedestal || threshold) || (ahb_hwrite && read_only);
             latency_write <= ahb_hwrite && local_register && ahb_haddr[4:2] == 3'd0;
-            request_kind <= pedestal ? KIND_PEDESTAL : (threshold ? KIND_THRESHOLD : KIND_LOCAL);
-            request_index <= ahb_haddr[8:2];
-            request_write <= ahb_hwrite;
           end
         end
         DATA: begin
@@ -157,6 +151,18 @@ module ahb_slave (
     end
   end
 
+  // Held request fields. They have no reset, because hresetn can fall while
+  // the core side copies them after its synchronized request has risen, and
+  // the copy must then see the old values. They change only when an access is
+  // taken, and the request has been low since the last acknowledge.
+  always_ff @(posedge hclk) begin
+    if (take) begin
+      request_kind <= pedestal ? KIND_PEDESTAL : (threshold ? KIND_THRESHOLD : KIND_LOCAL);
+      request_index <= ahb_haddr[8:2];
+      request_write <= ahb_hwrite;
+    end
+  end
+
   // Write data and read data, each on a gated clock
   assign data_load = state == DATA && !data_error;
   assign read_load = state == WAIT_ACK && acknowledge_sync && !request_write;
@@ -168,12 +174,8 @@ module ahb_slave (
     .gated_clk   (data_clock)
   );
 
-  always_ff @(posedge data_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      request_data <= 22'd0;
-    end else begin
-      request_data <= ahb_hwdata[21:0];
-    end
+  always_ff @(posedge data_clock) begin
+    request_data <= ahb_hwdata[21:0];
   end
 
   // The response is stable while the synchronized acknowledge is high

@@ -2,7 +2,9 @@
 // An entry is written at the edge after its accept is sampled and leaves when
 // the lanes start on its window. A second pointer marks the oldest entry whose
 // read sequence has not been launched. We compare every write command with the
-// window row of each such entry, and a match marks it as overwritten. A launch
+// window row of each such entry, and a match marks it as overwritten. Writes
+// go to consecutive rows, one after each capture, so the window row K-3 is
+// always the first row of a waiting window to be overwritten. A launch
 // comes at or one edge before the first read command, with no write command
 // between them, so the flag is final at the first read.
 module trigger_fifo (

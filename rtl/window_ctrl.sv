@@ -55,9 +55,11 @@ module window_ctrl #(
   logic [2:0]            issue_slot;
   logic [1:0]            issue_window;
 
-  // Slots of the commands loaded at this edge
-  assign write_load = phase == 2'd0;
-  assign read_load = phase != 2'd0;
+  // Slots of the commands loaded at this edge. The edge after each capture
+  // command is a write slot. It has phase 0 except after a strobe sampled at
+  // phase 2, and it lets every row leave the delay line through the SRAMs.
+  assign write_load = phase == 2'd0 || seq_capture;
+  assign read_load = !write_load;
 
   // Windows held by read sequences and by the lanes. The lanes keep their
   // window, and hold off the next start, for 96 / LANES edges.
