@@ -120,11 +120,11 @@ input sampled at edge p                            action
 ``seq_capture``                                    ``fe_sample`` is loaded at p+1, and the delay line shifts at p+1
 ``seq_write``, ``seq_row``                         the SRAMs write the oldest delay-line row at row ``seq_row`` at p+1
 ``seq_read``, ``seq_row``, window and slot         the SRAMs read at p+1, the data is registered at p+2 and written into the window row at p+3
-``seq_start``, ``seq_start_window``                the lanes start at p+1, ``edge_*_out`` are loaded at p+N+6, the first cluster word is on ``cluster_valid`` at p+N+10 at the earliest
+``seq_start``, ``seq_start_window``                the lanes start at p+1 and take the weights at p+3 and each strip's pedestal and threshold at one edge from p+1 to p+N-2 (a register written at that edge or later gives the old value), ``edge_*_out`` are loaded at p+N+6, the first cluster word is on ``cluster_valid`` at p+N+10 at the earliest
 ``cfg_sel`` with ``cfg_write`` at 1                the register is written at p+1
 ``cfg_sel`` with ``cfg_write`` at 0                ``cfg_rdata`` is loaded at p+1
 ``cluster_credit``                                 the slice holds one more credit from p+1
-``edge_west_in``, ``edge_east_in``                 used for the trigger whose own edge flags were loaded one edge before p
+``edge_west_in``, ``edge_east_in``                 ``edge_west_in`` sampled at p, and ``edge_east_in`` sampled at p+k where word k (from 0) of the trigger ends at strip 31, are used for the trigger whose own edge flags were loaded one edge before p, so a neighbour holds its flags for 16 edges
 =================================================  ==========================================================================
 
 So ``fe_sample`` is sampled one edge after the edge that samples
@@ -133,17 +133,18 @@ only while it holds one, so the top's input buffer of four words never
 overflows. The top must return exactly one credit for each word it has taken
 (``make formal`` proves the link with the top's own buffer).
 
-The lanes read each strip's pedestal and threshold when they reach that
-strip, and the weights once per trigger just after the start. All four slices
-get the same commands at the same edge, so they run in lockstep, and the edge
-flags are exchanged register to register in the cycle that the cluster finder
-needs them. The slice relies on the top for these rules:
+All four slices get the same commands at the same edge, so they run in
+lockstep, and the edge flags are exchanged register to register in the cycle
+that the cluster finder needs them. The slice relies on the top for these
+rules:
 
 - ``seq_capture`` and ``seq_write`` never come at the same edge, nor
   ``seq_read`` and ``seq_write``;
 - the lanes start on a window at least three edges after its fifth read, at
   least N edges after the previous start, and the window is not read into
   again until N edges after the start;
+- the lanes start only while at most two earlier triggers have words that
+  the top has not taken (the cluster FIFO holds 48 words);
 - ``seq_read_window`` and ``seq_start_window`` stay below WINDOWS (a value of
   3 selects no window).
 
@@ -265,7 +266,7 @@ bits     field                meaning
 31:30    type                 2'b10
 29:18    ``crossing``         crossing number at the accept
 17:6     ``event``            event number, 0 for the first event after the core reset, wraps at 4096
-5:2      ``dropped``          accepts dropped at a full trigger FIFO since the previous event (since the core reset for the first), saturating at 15
+5:2      ``dropped``          accepts dropped after the previous event's accept and before this one's, saturating at 15
 1        ``overwritten``      a row of the window was overwritten before it was read
 0        ``unfilled``         the window reaches back before the first crossing captured after the core reset (A < L + 3)
 =======  ===================  ================================================
@@ -409,9 +410,9 @@ An ERROR is then two cycles of ``ahb_hresp`` high, the first with
 ===================================================================  ========  ===============  ======================
 access                                                               response  hclk cycles      effect
 ===================================================================  ========  ===============  ======================
-read of LATENCY, WEIGHTS, ACCEPTS, DROPPED, LOST or INFO             OKAY      about 6          none
-write of LATENCY (1 to 510)                                          OKAY      about 6          performed
-read or write of PEDESTAL or THRESHOLD, write of WEIGHTS             OKAY      about 7          performed
+read of LATENCY, WEIGHTS, ACCEPTS, DROPPED, LOST or INFO             OKAY      5 or 6           none
+write of LATENCY (1 to 510)                                          OKAY      5 or 6           performed
+read or write of PEDESTAL or THRESHOLD, write of WEIGHTS             OKAY      6 or 7           performed
 ``ahb_hsize`` not 3'b010, or ``ahb_haddr[1:0]`` not 0                ERROR     3                none
 reserved address                                                     ERROR     3                none
 write of ACCEPTS, DROPPED, LOST or INFO                              ERROR     3                none
@@ -419,14 +420,15 @@ write of LATENCY with bits 8:0 at 0 or 511                           ERROR     3
 core in reset, or not yet seen out of reset by the AHB side          ERROR     3                none
 ===================================================================  ========  ===============  ======================
 
-The cycle counts run from the address phase to the edge that completes the
-transfer. An OKAY access crosses two synchronizers each way, so its count
-varies by one with the phase of the two clocks. An access that gets ERROR
-never reaches the core. A read returns the register's value at one
-``clk_core`` edge between the start of the access and its completion. A write
-takes effect before the access completes, so a read that follows it returns
-the new value. ``ahb_hrdata`` is loaded only when an OKAY read completes, so
-during writes and ERROR responses it still shows the last read data.
+The cycle counts are for an access that finds the bridge idle and run from
+the address phase to the edge that completes the transfer. An OKAY access
+crosses two synchronizers each way, so its count varies by one with the phase
+of the two clocks. An access that gets ERROR never reaches the core. A read
+returns the register's value at one ``clk_core`` edge between the start of
+the access and its completion. A write takes effect before the access
+completes, so a read that follows it returns the new value. ``ahb_hrdata`` is
+loaded only when an OKAY read completes, so during writes and ERROR responses
+it still shows the last read data.
 
 Requests that meet
 ------------------
@@ -486,13 +488,13 @@ read from the RTL and no test checks it.
      - ERROR, even if the core leaves reset before the response.
      - ``test=reset_directed``, ``test=resets``, ``test=unfilled``
    * - ``rst_core_n`` while an access waits for the core
-     - The AHB side sees the reset within three ``hclk`` edges and ends the access with ERROR, and a write is not performed or is lost with the rest of the core state. If the core had already acknowledged the access, the acknowledge may still reach the AHB side first, and the access then ends with OKAY (a read returns the value read before the reset).
+     - The AHB side raises ``ahb_hresp`` by the third ``hclk`` edge after ``rst_core_n`` falls, so the access ends with ERROR by the fifth, and a write is not performed or is lost with the rest of the core state. If the core had already acknowledged the access, the acknowledge may still reach the AHB side first, and the access then ends with OKAY (a read returns the value read before the reset).
      - ``test=reset_directed`` (a reset in each ``hclk`` cycle of a write and its read-back)
    * - ``hresetn`` while an access is in flight
      - The access ends without a response (the bus is in reset). A write whose request had reached the core side may be performed, completely if at all, so after an AHB reset a write in flight must be repeated. The core keeps running, and the first transfer after the release waits until the core side has finished the old access.
      - ``test=reset_directed``, ``test=resets``
    * - Two accesses back to back
-     - The second waits, with ``ahb_hreadyout`` low, until the first one's acknowledge has been seen to fall, usually one more wait state. Accesses are performed in bus order.
+     - The second waits, with ``ahb_hreadyout`` low, until the first one's acknowledge has been seen to fall, one or two more wait states. Accesses are performed in bus order.
      - ``test=ahb_protocol``
    * - Read of ACCEPTS, DROPPED or LOST while it counts
      - The read returns the count at one ``clk_core`` edge during the access. The count goes on and is not cleared.

@@ -106,7 +106,7 @@ An accept sampled at edge a enters the trigger FIFO with its window row
 lanes start on its window, and a separate read pointer marks the oldest entry
 whose window has not been read. A read sequence is five read commands at the
 next five read-slot edges, oldest row first. A sequence for the oldest unread
-entry starts at edge T when
+entry starts at the first edge T at which
 
 - no other sequence is in progress at T;
 - a window is free at T (below);
@@ -146,11 +146,11 @@ where A counts captures since the core reset (the count saturates at 1023).
 Lanes
 ~~~~~
 
-The lanes of all four slices start together on one window, at an edge T_s
-when the window's fifth read command came at least three edges before, the
-previous start was at least N edges before, and a cluster credit is free. The
-FIFO entry is then removed. Each lane works on its own range of the 96 work
-items of a slice, one item per cycle: lane l does items ``l N`` to
+The lanes of all four slices start together on one window, at the first edge
+T_s at which the window's fifth read command came at least three edges
+before, the previous start was at least N edges before, and a cluster credit
+is free. The FIFO entry is then removed. Each lane works on its own range of
+the 96 work items of a slice, one item per cycle: lane l does items ``l N`` to
 ``l N + N - 1``, and item i is strip ``i div 3`` at crossing ``K - 1 + i mod 3``.
 For LANES = 4 every lane stays on the eight strips of its own SRAM. For 3 and
 6 lanes one strip's three items can fall to two lanes, and ``peak_detect``
@@ -165,13 +165,15 @@ windows: triggers read but not yet started, plus the one in the lanes. The
 reference model applies these rules cycle by cycle to any accept sequence, so
 it gives the exact wait of every trigger.
 
-A burst of three accepts at the minimum spacing of nine cycles never waits,
-so it is lossless at every latency. A fourth accept 27 cycles after the first
-finds three windows held and waits about six cycles, so it is lost above
-about 508 crossings. A sustained rate above one accept per N cycles fills
-the FIFO and then drops accepts whatever the latency.
+A burst of three accepts at the minimum spacing of nine cycles, with no
+window held at its first accept, never waits, so it is lossless at every
+latency. A fourth accept 27 cycles after the first finds three windows held
+and waits about six cycles, so it is lost above about 508 crossings. A
+sustained rate above one accept per N cycles fills the FIFO and then drops
+accepts whatever the latency.
 
-For random accepts at an average of 1 MHz with the minimum spacing, the
+For random accepts at an average of 1 MHz with the minimum spacing (nine
+cycles plus an exponentially distributed gap, 120.24 cycles on average), the
 model gives these losses per 1,000 accepts (10^6 accepts, five seeds, no accept
 dropped at a full FIFO):
 
@@ -210,7 +212,7 @@ with no logic between. The end slices' outer inputs are tied to 0 at the top.
 A cluster that ends at strip 31 while the east neighbour's strip 0 is hit is
 marked as open to the east, and the merge joins it with the first cluster of
 the next slice, which is open to the west by the same rule. ``halo`` flags at
-a slice edge come from the neighbour's above flag.
+a slice edge come from the neighbour's above and hit flags.
 
 Slice cluster word (17 bits)
 
@@ -224,8 +226,8 @@ bits     field
 4        pile-up
 3        open to the west (first strip 0 and the west neighbour's strip 31 hit)
 2        open to the east (last strip 31 and the east neighbour's strip 0 hit)
-1        halo west
-0        halo east
+1        halo west: strip first-1 is above threshold and not hit, at a slice edge from the neighbour's flags, so 0 on an open side
+0        halo east: strip last+1 is above threshold and not hit, at a slice edge from the neighbour's flags, so 0 on an open side
 =======  ======================================================================
 
 Merge, event buffer and link
