@@ -542,8 +542,6 @@ class CoreModel:
         self.variant = variant or Variant()
 
     def row(self, j):
-        if j is None:
-            return [0] * STRIPS
         row = self.stimulus.rows.get(j)
         return row if row is not None else baseline_row(j)
 
@@ -623,14 +621,13 @@ class CoreModel:
             clusters = []
             slice_ops = [False] * SLICES
             if not flagged:
-                # Rows written before capture 2 of the epoch hold the zeros of the core reset
+                # Every captured crossing is written, so the reset's zeros in rows 509 to 511
+                # can only reach unfilled windows
                 expected = [(epoch.index, trigger.K - 3 + k) for k in range(5)]
-                reset_row = (epoch.index, None)
-                if any(got not in (want, reset_row) for got, want in zip(trigger.read_data, expected)):
+                if trigger.read_data != expected:
                     raise ScenarioError(f"trigger of the accept at {trigger.accept} read crossings "
                                         f"{trigger.read_data} instead of {expected}")
-                trigger.window_rows = [None if got == reset_row else epoch.captures[got[1]]
-                                       for got in trigger.read_data]
+                trigger.window_rows = [epoch.captures[got[1]] for got in trigger.read_data]
                 rows = [self.row(j) for j in trigger.window_rows]
                 config = state["config"]
                 trigger.config = config.copy()
@@ -816,9 +813,13 @@ class CoreModel:
             if variant.fifo_skew == -1:
                 start_lanes(edge)
 
-            # Window reads
+            # Slots of the commands loaded now. The slot-1 edge right after a capture edge is a
+            # write slot too, so a crossing shortened by a strobe at phase 2 costs no write.
             previous_phase = phase_history[edge - 1]
-            read_slot = previous_phase in (1, 2)
+            write_slot = previous_phase == 0 or (previous_phase == 1 and phase_history[edge - 2] == 2)
+            read_slot = previous_phase in (1, 2) and not write_slot
+
+            # Window reads
             unread = state["unread"]
             if state["sequence"] is None:
                 while unread and edge >= unread[0].accept + 1:
@@ -854,7 +855,7 @@ class CoreModel:
                         state["windows"][trigger] = edge + 1
 
             # Write and capture commands
-            if previous_phase == 0:
+            if write_slot:
                 crossing_index = state["captures_loaded"] - 3
                 row = crossing_index % ROWS
                 for trigger in state["first_read_pending"]:

@@ -50,6 +50,16 @@ RESET_LENGTH = 20
 FIRST_STROBE = 1 + RESET_LENGTH + 2
 CONFIG_START = 60
 MINIMAL_WEIGHTS = weights_register(4, -7, 1)
+
+# Strobes at phase 2 in the counter case: strips, their pedestal and threshold, and their raw
+# samples at K-3 to K+1 when the shortened crossing is at each place of the window. Each tuple
+# makes the strip a piled-up hit that a sample of 12 to 24 or 0 at that place would change.
+SHORT_LATENCY = 11
+PLACE_STRIPS = range(3, STRIPS, 8)
+PLACE_PEDESTAL = 60
+PLACE_THRESHOLD = 28
+PLACE_ROWS = [(35, 40, 40, 40, 0), (0, 40, 35, 35, 35), (0, 35, 35, 40, 40),
+              (0, 0, 0, 35, 80), (0, 20, 0, 35, 40)]
 STIM_LIMIT = 1_500_000
 
 VARIANTS = [
@@ -486,8 +496,8 @@ def check_event_against_rows(event, rows, config):
 
 
 def window_samples(case, window_rows):
-    """Raw rows of a window, with zeros where a row was written from the delay line's reset value."""
-    return [[0] * STRIPS if j is None else case.rows.get(j) or baseline_row(j) for j in window_rows]
+    """Raw rows of a window."""
+    return [case.rows.get(j) or baseline_row(j) for j in window_rows]
 
 
 def config_at(case, cycle):
@@ -984,20 +994,22 @@ def case_counter():
     case.sequence(first_end - 400, [("r", REG_DROPPED), ("r", REG_LOST)])
     planned = list(case.accepts)
 
-    # Three more epochs. In each, a shortened crossing leaves one of rows 509, 510 and 511
-    # holding the zeros of the core reset, and a trigger reads it as crossing K-1.
+    # Three more epochs. In each, a crossing shortened near capture 511 still writes crossing c
+    # (509, 510 or 511) over the zeros that the core reset left in row c, and a trigger reads it
+    # as crossing K-1.
     epochs = []
     cycle = first_end
-    for unwritten in (509, 510, 511):
+    for written in (509, 510, 511):
         core_reset = case.reset_on_grid(cycle, RESET_LENGTH)
         case.core_reset(core_reset, RESET_LENGTH)
         first_edge = core_reset + RESET_LENGTH + 2
         case.configure(first_edge + CONFIG_START, weights=MINIMAL_WEIGHTS, latency=latency)
         unfilled = case.accept(case.not_capture(first_edge + 3 * 150 + 1))
 
-        # Capture n is at first_edge + 5 + 3n until the strobe at skip. Capture unwritten + 2
-        # then comes at skip + 3 and the next one at skip + 5, with no write slot between them.
-        skip = first_edge + 2 + 3 * (unwritten + 2)
+        # Capture n is at first_edge + 5 + 3n until the strobe at skip. Capture written + 2
+        # then comes at skip + 3 and the next one at skip + 5, and crossing written goes into
+        # the write slot at skip + 4.
+        skip = first_edge + 2 + 3 * (written + 2)
         assert case.phase(skip) == 2
         case.strobe(skip)
 
@@ -1005,8 +1017,31 @@ def case_counter():
         zero_row = case.accept(skip + 5 + 3 * (latency - 3) + 2)
         cycle = zero_row + 1500
         case.sequence(cycle - 400, [("r", REG_DROPPED), ("r", REG_LOST)])
-        epochs.append((core_reset, unwritten, skip, unfilled, zero_row))
-    case.end = cycle
+        epochs.append((core_reset, written, skip, unfilled, zero_row))
+
+    # A last epoch at LATENCY 11 with five strobes sampled at phase 2. After each, one trigger
+    # holds crossing n-2 (n is captured at s+3) at one place of its window. Its row last held
+    # crossing n-514, so the strobes come after 600 captures.
+    short_reset = case.reset_on_grid(cycle, RESET_LENGTH)
+    case.core_reset(short_reset, RESET_LENGTH)
+    first_edge = short_reset + RESET_LENGTH + 2
+    case.configure(first_edge + CONFIG_START, weights=MINIMAL_WEIGHTS, latency=SHORT_LATENCY,
+                   pedestals={strip: PLACE_PEDESTAL for strip in PLACE_STRIPS},
+                   thresholds={strip: PLACE_THRESHOLD for strip in PLACE_STRIPS})
+    places = []
+    cycle = first_edge + 3 * 600
+    for place in range(5):
+        grid = case.grid_start(cycle)
+        skip = cycle + ((grid - cycle) % 3) + 2
+        assert case.phase(skip) == 2
+        case.strobe(skip)
+
+        # Capture n+k is at skip+2+3k, so an accept one edge later has A = n+k+1 and
+        # K = n+1-place for k = L-place
+        accept = case.accept(skip + 3 + 3 * (SHORT_LATENCY - place))
+        places.append((place, skip, accept))
+        cycle = accept + 90
+    case.end = cycle + 300
 
     def planner(case, result):
         plan_random_spikes(case, planned, 1, 3)
@@ -1019,10 +1054,31 @@ def case_counter():
                 for strip in range(STRIPS):
                     case.set_exact(j, strip, baseline(window[3], strip))
 
-            # With zeros at K-1 every strip is hit but those whose d(K-1) is lifted
+            # Crossing K-1 gives no hit. The reset's zeros at K-1 would make every strip hit
+            # but those whose d(K-1) is lifted.
             for strip in range(7, STRIPS, 8):
                 case.set_exact(window[0], strip, 255)
                 case.set_exact(window[1], strip, 0)
+
+        last = result.epochs[-1]
+        by_accept = {t.accept: t for t in last.triggers}
+        for place, _, accept in places:
+            trigger = by_accept[accept]
+            shortened = trigger.K - 3 + place
+            captured = [last.captures[n] for n in range(trigger.K - 3, trigger.K + 2)]
+            old_row = captured[place]
+
+            # Crossings n-1, n and n+1 may each take one of three rows, so those are made equal
+            following = [last.captures[shortened + k] for k in (1, 2, 3)]
+            assert following == [old_row + 2, old_row + 3, old_row + 3], following
+            equal = range(old_row + 1, old_row + 4)
+            for j in equal:
+                for strip in range(STRIPS):
+                    case.set_exact(j, strip, baseline(old_row + 2, strip))
+            for offset, value in enumerate(PLACE_ROWS[place]):
+                for j in (equal if captured[offset] in equal else [captured[offset]]):
+                    for strip in PLACE_STRIPS:
+                        case.set_exact(j, strip, value)
 
     nominal, results, words = run_case(case, planner)
     epoch = nominal.epochs[0]
@@ -1033,22 +1089,29 @@ def case_counter():
     assert not any(t.overwritten or t.unfilled for t in epoch.triggers)
     lost_reads = [access.expected for access in case.accesses if access.address == REG_LOST]
     assert lost_reads == [0, 1, 1, 1], lost_reads
-    for index, (_, unwritten, _, unfilled, zero_row) in enumerate(epochs):
+    zero_clusters = [(8 * k, 8 * k + 6) for k in range(16)]
+    for index, (_, written, _, unfilled, zero_row) in enumerate(epochs):
         triggers = {t.accept: t for t in nominal.epochs[index + 1].triggers}
         assert triggers[unfilled].unfilled
         trigger = triggers[zero_row]
-        assert (trigger.A, trigger.K) == (unwritten + 1 + latency, unwritten + 1)
+        assert (trigger.A, trigger.K) == (written + 1 + latency, written + 1)
         assert not (trigger.unfilled or trigger.overwritten)
-        assert [j is None for j in trigger.window_rows] == [False, False, True, False, False]
-        clusters = trigger.clusters
-        assert [(c.first, c.last) for c in clusters] == [(8 * k, 8 * k + 6) for k in range(16)], clusters
-
-        # The row that crossing K-1 would have written, or one from before the reset, gives others
+        assert trigger.clusters == []
         rows = window_samples(case, trigger.window_rows)
-        stale = [trigger.window_rows[1] + 1, nominal.epochs[index].captures[-2]]
-        for row in window_samples(case, stale):
-            assert trigger_clusters(rows[:2] + [row] + rows[3:], trigger.config) != clusters, (
-                f"row {unwritten} does not decide the clusters")
+        zeros = trigger_clusters(rows[:2] + [[0] * STRIPS] + rows[3:], trigger.config)
+        assert [(c.first, c.last) for c in zeros] == zero_clusters, zeros
+
+    # Each place, against the row that crossing n-514 left there and against zeros
+    last = nominal.epochs[-1]
+    triggers = {t.accept: t for t in last.triggers}
+    for place, _, accept in places:
+        trigger = triggers[accept]
+        assert trigger.L == SHORT_LATENCY and not (trigger.unfilled or trigger.overwritten)
+        rows = window_samples(case, trigger.window_rows)
+        old = window_samples(case, [last.captures[trigger.K - 3 + place - 512]])[0]
+        for row in (old, [0] * STRIPS):
+            other = trigger_clusters(rows[:place] + [row] + rows[place + 1:], trigger.config)
+            assert other != trigger.clusters, f"place {place}: the shortened crossing decides nothing"
     case.meta += [("accepts", len(case.accepts)), ("events", len(epoch.triggers)),
                   ("counter_resets", len(reset_cycles)), ("lost", 0), ("dropped", len(epoch.drops)),
                   ("latency", latency), ("queued_across_reset", queued[-1]),
@@ -1056,9 +1119,13 @@ def case_counter():
                   ("shortened_strobe", shortened), ("lengthened_strobe", lengthened),
                   ("events_after_resets", ",".join(str(len(e.triggers)) for e in nominal.epochs[1:])),
                   ("lost_after_resets", ",".join(str(value) for value in lost_reads[1:]))]
-    for core_reset, unwritten, skip, _, zero_row in epochs:
-        case.meta += [("core_reset", core_reset), (f"row_{unwritten}_strobe", skip),
-                      (f"row_{unwritten}_accept", zero_row)]
+    for core_reset, written, skip, _, zero_row in epochs:
+        case.meta += [("core_reset", core_reset), (f"row_{written}_strobe", skip),
+                      (f"row_{written}_accept", zero_row)]
+    case.meta += [("core_reset", short_reset), ("short_latency", SHORT_LATENCY)]
+    for place, skip, accept in places:
+        case.meta += [(f"place_{place}_strobe", skip), (f"place_{place}_accept", accept),
+                      (f"place_{place}_clusters", len(triggers[accept].clusters))]
     return case, nominal, words
 
 
