@@ -891,6 +891,18 @@ def case_loss509():
     for burst in bursts:
         for accept in burst:
             case.accept(accept)
+
+    # At LATENCY 510 a burst of four waits past its slack at the fourth accept, and a strobe
+    # sampled at phase 2 one edge later shortens the crossing after it. Crossing A-1 of that
+    # accept still goes into row K-3, so the fourth event is flagged.
+    cycle = case.configure(cycle, latency=510)
+    first = case.with_phase(cycle + 300, 1)
+    slack = [case.accept(first + 9 * k) for k in range(4)]
+    short_strobe = first + 28
+    assert case.phase(short_strobe) == 2
+    case.strobe(short_strobe)
+    cycle = first + 700
+
     case.sequence(cycle + 300, [("r", REG_LOST), ("r", REG_DROPPED)])
     case.end = cycle + 800
 
@@ -906,7 +918,10 @@ def case_loss509():
         assert lost == (1 if len(burst) == 4 else 0), (burst, lost)
         if len(burst) == 4:
             assert by_accept[burst[3]].overwritten
-    margins = [t.rewrite - t.first_read - 1 for t in epoch.triggers]
+    slack_triggers = [by_accept[a] for a in slack]
+    assert [t.overwritten for t in slack_triggers] == [False, False, False, True]
+    assert slack_triggers[3].overwrite_edge > short_strobe
+    margins = [t.rewrite - t.first_read - 1 for t in epoch.triggers if t not in slack_triggers]
     lost = lost_random + sum(lost_bursts)
     case.meta += [("closest_kept_slack_edges", min(m for m in margins if m >= 0)),
                   ("closest_lost_slack_edges", max(m for m in margins if m < 0))]
@@ -914,8 +929,10 @@ def case_loss509():
                   ("events", len(epoch.triggers)), ("lost", lost), ("lost_random", lost_random),
                   ("lost_bursts", sum(lost_bursts)), ("dropped", len(epoch.drops)),
                   ("latency", 509)]
+    case.meta += [("slack_accepts", ",".join(str(a) for a in slack)), ("slack_strobe", short_strobe),
+                  ("slack_lost", 1)]
     shift = 3000 - case.grid_start(case.accepts[0])
-    accepts = sorted(case.accepts)
+    accepts = sorted(a for a in case.accepts if a not in slack)
     fast = fast_schedule([a + shift for a in accepts], 509)
     assert [item[1] for item in fast] == [by_accept[a].overwritten for a in accepts]
     assert [item[0] - shift for item in fast] == [by_accept[a].first_read for a in accepts]
