@@ -1257,6 +1257,45 @@ module dbt_core_tb;
     wait_link_drained(1000);
   endtask
 
+  // hresetn falls after the core side's synchronized request has risen and before the edge at
+  // which it copies the held fields, during a PEDESTAL write to strip 33. The request rises one
+  // hclk edge after the address phase, and the core side's two-stage synchronizer and its copy
+  // take the next three clk_core edges.
+  task automatic test_ahb_reset_at_copy();
+    logic [15:0] pedestal_address;
+    int          taken_before;
+    int          status;
+    logic [31:0] rdata;
+    realtime     request_rise;
+    int          first_edge;
+    realtime     fall;
+
+    pedestal_address = PEDESTAL + 16'h0084;
+    write_expect(pedestal_address, 32'h0000_00c3, OKAY);
+    repeat (4) @(posedge hclk);
+    taken_before = u_master.taken_count;
+    fork
+      access(pedestal_address, 1'b1, 32'h0000_0055, status, rdata);
+      begin
+        wait (u_master.taken_count != taken_before);
+        request_rise = u_master.list_taken_at[0] + 2.0 * HCLK_HALF;
+        first_edge = int'($floor((request_rise / core_half + 1.0) / 2.0)) + 1;
+        fall = reset_time(core_edge_time(first_edge + 2) - 2.0);
+        pulse_ahb_reset(fall, AHB_RESET_MIN);
+      end
+    join
+    if (status != ABORTED)
+      fail($sformatf("bench: the PEDESTAL write ended %s, not cut by hresetn", status_name(status)));
+
+    // Either value may stand, and nothing else may change
+    shadow_other[int'(pedestal_address)] = 32'h0000_0055;
+    wait_ahb_live();
+    read_shadow(pedestal_address);
+    read_shadow(LATENCY);
+    read_shadow(WEIGHTS);
+    note($sformatf("hresetn at the copy of a PEDESTAL write: strip 33 reads %02h", shadow_value(pedestal_address)));
+  endtask
+
   // rst_core_n alone at its minimum length, with events in flight, and one transfer
   // taken at the k-th hclk edge after the release
   task automatic test_core_reset_alone();
@@ -1583,6 +1622,7 @@ module dbt_core_tb;
     check_reset_values('{PEDESTAL, THRESHOLD + 16'h1fc});
 
     test_ahb_reset_alone();
+    test_ahb_reset_at_copy();
     test_core_reset_alone();
 
     for (int side = 0; side < 4; side++)
