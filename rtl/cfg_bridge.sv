@@ -245,4 +245,16 @@ module cfg_bridge #(
     end
   end
 
+  // Invariants. The copy must take the fields as they stood when the
+  // synchronized request rose, whatever either reset has done since.
+  logic [31:0] fields_at_sync;
+
+  always @(posedge clk) begin
+    fields_at_sync <= {request_kind, request_index, request_write, request_data};
+    if (rst_n) begin
+      request_fields_held: assert (!take_command || {request_kind, request_index, request_write, request_data} === fields_at_sync)
+        else $error("cfg_bridge: held request fields changed before the copy");
+    end
+  end
+
 endmodule
