@@ -105,7 +105,7 @@ Second set of cases
    * - 15
      - Accepts at 0, 9, 18, 27 and 36 cycles: with two windows the third waited about 15 cycles, so 501 crossings was not lossless and 509 lost the third.
      - serious
-     - Third window in the store. A burst of three at the minimum spacing never waits; the fourth of a burst waits about six cycles. The specification states the rule and the model computes every wait.
+     - Third window in the store. A burst of three at the minimum spacing, with no window held at its first accept, never waits; the fourth of a burst waits about six cycles. The specification states the rule and the model computes every wait.
      - ``test=loss509``: bursts of three (lossless) and four (fourth lost) at 509, Monte-Carlo loss figure; ``test=workload`` at 510
    * - 16
      - With accepts at 0, 9 and 18 the FIFO was empty at 18 but both windows were held, so the read came about 17 cycles after the accept.

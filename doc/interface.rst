@@ -140,6 +140,8 @@ rules:
 
 - ``seq_capture`` and ``seq_write`` never come at the same edge, nor
   ``seq_read`` and ``seq_write``;
+- a ``seq_write`` comes between every two ``seq_capture``, so that no
+  delay-line row is shifted out before it is written;
 - the lanes start on a window at least three edges after its fifth read, at
   least N edges after the previous start, and the window is not read into
   again until N edges after the start;
@@ -175,28 +177,26 @@ The control pipeline runs three edges behind the counter, so every action at
 the latency buffer is timed by the delayed phase ``slot(e) = phase(e-3)``.
 In steady operation ``slot(e)`` equals ``phase(e)``.
 
-===========  =============================================================
+===========  ==================================================================
 ``slot(e)``  action of the latency buffer at edge e
-===========  =============================================================
+===========  ==================================================================
 0            write slot: the oldest row of the write delay line is written
-1            read slot
+1            read slot, or a write slot when edge e-1 captured (see below)
 2            read slot, and ``fe_sample`` is captured (one row per crossing)
-===========  =============================================================
+===========  ==================================================================
 
-The row captured at the n-th capture edge after the core reset is crossing n
-(counting from 0). It is written to buffer row ``n mod 512`` at the first
-write slot after capture n+2, so the latency buffer and the two-row delay line
-together hold 514 crossings.
+The edge after every capture edge is a write slot. In steady operation that
+is the edge with slot 0, and only a strobe sampled with ``phase(s) = 2``
+puts it on an edge with slot 1. The row captured at the n-th capture edge
+after the core reset is crossing n (counting from 0). It is written to buffer
+row ``n mod 512`` at the write slot after capture n+2, before capture n+3, so
+every captured crossing is written to its own row, and the latency buffer and
+the two-row delay line together hold 514 crossings.
 
 A core reset clears the sample register and both rows of the delay line. By
 the rule above, the writes before capture 2 are those of crossings -3, -2 and
 -1, so they put zero samples into rows 509, 510 and 511. Until crossings 509,
-510 and 511 are written there, a window that reads one of these rows sees
-zeros in it. Apart from unfilled windows, only a window after a shortened
-crossing (below) can do that. For example, when a strobe sampled with
-``phase(s) = 2`` makes s+3 the edge of capture 511, crossing 509 is never
-written and row 509 keeps its zeros, so a trigger with K = 510 takes zeros as
-the samples of crossing K-1.
+510 and 511 are written there, only unfilled windows read these rows.
 
 The front end must hold each crossing's samples on ``fe_sample`` for the
 whole crossing. In steady operation, when the strobe is sampled at edge s, the
@@ -205,21 +205,18 @@ the one captured.
 
 A strobe that arrives out of phase realigns the counter at once, and the
 crossing in progress is lengthened or shortened once. What happens depends on
-the phase at the edge s that samples the strobe, and a shortened crossing
-also costs one row of the buffer.
+the phase at the edge s that samples the strobe.
 
 =============  ===================  ==============================================================
 ``phase(s)``   crossing             latency buffer
 =============  ===================  ==============================================================
 0              unchanged            unchanged
-1              four cycles          every crossing is written
-2              two cycles           captures s+3 and s+5 have no write slot between them
+1              four cycles          one more read slot
+2              two cycles           one read slot fewer, since s+4, after capture s+3, writes
 =============  ===================  ==============================================================
 
-In the last case the crossing two before the one captured at s+3 is never
-written, and its buffer row keeps what was last written there. That is the
-crossing 512 crossings earlier, or the zeros of a core reset in rows 509 to
-511. A trigger whose window contains that row is read without a flag.
+Every crossing is written in all three cases. A read sequence that meets the
+changed crossing takes its remaining reads at the next read slots.
 
 An accept sampled at edge a belongs to crossing A, the number of capture
 edges strictly before a. With the latency register L, the triggered crossing
@@ -467,14 +464,14 @@ read from the RTL and no test checks it.
      - Nothing special. The strobe changes the phase from the next edge on, and the accept is numbered as at its own edge.
      - ``test=burst``
    * - ``fc_strobe`` out of phase
-     - The counter is realigned at once (table in Fast commands and samples). A shortened crossing leaves one buffer row unwritten.
-     - ``test=counter`` (after each of three core resets, one window reads row 509, 510 or 511 left unwritten)
+     - The counter is realigned at once (table in Fast commands and samples), and every captured crossing is still written to its own row.
+     - ``test=counter`` (in its last epoch, at L = 11, five strobes sampled with ``phase(s) = 2``, each followed by a trigger that holds crossing n-2 at one place of its window; in three earlier epochs the rows 509, 510 and 511 are written after such a strobe)
    * - Accept with the trigger FIFO full
      - The accept is dropped. It counts in ACCEPTS and DROPPED, takes no event number and is added to the ``dropped`` field of the next event (at most 15).
      - ``test=stall``
    * - Write of a buffer row while a trigger waits for its window
-     - Every write is compared with row K-3 of every trigger whose window read has not been launched. A match marks the trigger ``overwritten``, and its event is a header and a trailer, counted in LOST.
-     - ``test=stall``, ``test=loss509``, ``test=latency``
+     - Every write is compared with row K-3 of every trigger whose window read has not been launched. The writes go to consecutive rows, so row K-3 is the first row of such a window to be overwritten. A match marks the trigger ``overwritten``, and its event is a header and a trailer, counted in LOST.
+     - ``test=stall``, ``test=latency``, ``test=loss509`` (also four accepts at L = 510 whose fourth waits past its slack while a strobe sampled with ``phase(s) = 2`` moves the write of its row K-3)
    * - Trigger flagged ``overwritten`` or ``unfilled`` ahead of other triggers
      - It still takes a window and a lane pass like any other, so it delays later triggers in the same way.
      - none (the bench cases give the same events either way)
@@ -491,8 +488,8 @@ read from the RTL and no test checks it.
      - The AHB side raises ``ahb_hresp`` by the third ``hclk`` edge after ``rst_core_n`` falls, so the access ends with ERROR by the fifth, and a write is not performed or is lost with the rest of the core state. If the core had already acknowledged the access, the acknowledge may still reach the AHB side first, and the access then ends with OKAY (a read returns the value read before the reset).
      - ``test=reset_directed`` (a reset in each ``hclk`` cycle of a write and its read-back)
    * - ``hresetn`` while an access is in flight
-     - The access ends without a response (the bus is in reset). A write whose request had reached the core side may be performed, completely if at all, so after an AHB reset a write in flight must be repeated. The core keeps running, and the first transfer after the release waits until the core side has finished the old access.
-     - ``test=reset_directed``, ``test=resets``
+     - The access ends without a response (the bus is in reset). A write whose request had reached the core side may be performed, completely if at all, so after an AHB reset a write in flight must be repeated. The held request fields keep their values through the reset, so a core side that copies them as the reset falls takes the whole request. The core keeps running, and the first transfer after the release waits until the core side has finished the old access.
+     - ``test=reset_directed`` (also ``hresetn`` just before the core side copies a PEDESTAL write), ``test=resets``
    * - Two accesses back to back
      - The second waits, with ``ahb_hreadyout`` low, until the first one's acknowledge has been seen to fall, one or two more wait states. Accesses are performed in bus order.
      - ``test=ahb_protocol``
@@ -528,7 +525,7 @@ AHB side leaves reset at the second rising edge of ``hclk`` after
      - sets every core register to its reset value and clears the trigger FIFO and the event buffer pointers; ``link_valid`` is 0, fast commands are ignored, AHB accesses to registers get ERROR; the sample register and the write delay line are cleared (see Fast commands and samples) and the latency buffer keeps its contents
    * - ``hresetn``
      - 2 ``hclk`` periods
-     - clears the AHB slave and its side of the register bridge; the core keeps running and keeps its registers
+     - clears the AHB slave and its side of the register bridge, except the held address, write flag and data of the last request, which have no reset; the core keeps running and keeps its registers
 
 The core length covers the two-stage synchronizer that carries the core's
 reset state into the ``hclk`` domain, so that an access in flight is seen and

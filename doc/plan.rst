@@ -89,9 +89,14 @@ At edge T the top loads
 
 - a capture command when ``phase(T-1) = 2``, so the slice captures at edge
   T+2 with ``slot = 2``;
-- a write command when ``phase(T-1) = 0``, with the row of crossing n, where
-  n+2 is the last capture before it;
-- a read command only when ``phase(T-1)`` is 1 or 2.
+- a write command when ``phase(T-1) = 0`` or a capture command was loaded at
+  T-1, with the row of crossing n, where n+2 is the last capture before it;
+- a read command only at the other edges.
+
+The write after each capture command has phase 0 in steady operation. A
+strobe sampled at phase 2 skips that edge (the phase restarts at 1), and the
+write then takes the phase-1 edge, so every capture shifts the delay line only
+after its oldest row has been written, and the writes go to consecutive rows.
 
 In the slice, a capture loads ``sample_capture`` and shifts the delay line by
 one row. A write drives the SRAMs with the oldest delay-line row. A read's
@@ -138,7 +143,8 @@ would be 508.
 
 The top decides ``overwritten`` by comparing, at every write command, the
 written row with the window row of every entry whose window has not been
-read. A match sets that entry's sticky flag. The flag is read at the first
+read. Because the writes go to consecutive rows, row K-3 is the first row of
+a waiting window to be overwritten. A match sets that entry's sticky flag. The flag is read at the first
 read command, so a trigger that waits any length of time is caught, and so is
 a long stall on the link. ``unfilled`` is set at the accept when ``A < L + 3``,
 where A counts captures since the core reset (the count saturates at 1023).
@@ -278,7 +284,10 @@ read data held in a register. The AHB side sees the acknowledge through a
 ``sync_2ff``, completes the transfer, drops the request, and waits for the
 acknowledge to fall before it takes the next one. The address, data and read
 data are held stable for the whole handshake, so they cross without
-synchronizers.
+synchronizers. None of these held registers has a reset. An ``hresetn`` can
+fall while the core side copies the request fields, and a core reset while
+the AHB side loads the read data, and the copy must still see the old
+values.
 
 A register access in the core takes a few core cycles. PEDESTAL and THRESHOLD
 go over the slice's ``cfg_`` port, whose read data comes back a fixed four
