@@ -13,53 +13,56 @@ SRAMs.
 
 ![routed top](runs/images/dbt_core_routed.png)
 
-*The routed block (run r29), 8908.8 x 1502.04 um: the port strip along the
+*The routed block (run r31), 8908.8 x 1502.04 um: the port strip along the
 north edge, the four slices with their SRAM rows, and the band with the
 event-buffer SRAMs under the two branch points of the clock tree.*
 
-**Status: signed off.** Release 1.1 is commit `bffc7e9`, which run r29
-signed off. There, `make signoff THREADS=8` on a fresh clone with an empty
-build folder gave SIGNOFF PASS at `dbt_slice` and `dbt_core`, every one of
-our own checks passed, and `make release` and `make handoff` followed in
-the same clone. A second fresh clone at that commit (r29b) rebuilt the
-slice through its GDS. Every database came out with the same checksum, and
-so did the GDS and SPEF once the dates that their writers stamp in are
-cleared.
-The figures in the table below are r29's. Release 1.0 (commit `2e02184`,
-run r19) was signed off the same way with an earlier flow. Commits after
-the release change only records and documents.
+**Status: signed off.** Release 1.2 is commit `5ec1c64`, which run r31
+signed off. There, `make signoff THREADS=8` gave SIGNOFF PASS at
+`dbt_slice` and `dbt_core`, every one of our own checks passed, and `make
+release` and `make handoff` followed in the same tree. The tree's build
+folder started empty on a new machine, and the layout stages ran there
+just before, from the same inputs. The slice came out byte for byte as in
+run r29, so the slice of release 1.2 is that of release 1.1. The top was
+laid out again for three mends of its RTL: a write slot after every capture
+command, so that a strobe out of phase no longer leaves a buffer row
+unwritten and the overwrite check sees every waiting window, and the AHB
+side's held request fields without reset. The figures in the table below
+are r31's. Release 1.1 (commit `bffc7e9`, run r29) and release 1.0 (commit
+`2e02184`, run r19) were signed off the same way. Commits after the release
+change only records and documents.
 
-RTL freeze is declared at commit `8227fbb`, the last change to `rtl/`, which
-every run since used.
+The last change to `rtl/` is commit `49795b8`, which every layout of release
+1.2 used.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, slice | 8.32 ns, setup met | WNS +0.222 ns | r29 |
-| core clock, slow corner, top | 8.32 ns, setup met | WNS +0.315 ns | r29 |
-| hold, slice, slow / typical / fast | met | +0.148 / +0.062 / +0.014 ns, both modes | r29 |
-| hold and removal, top, slow / typical / fast | met | +0.084 / +0.055 / +0.052 ns, both modes | r29 |
-| flat timing, both levels, both corners and modes | no violation | setup +0.315 ns, hold +0.014 ns; six edge-strip paths, hold at least 0.513 ns | r29 |
-| budget record | no negative flat slack | none negative, worst 0.099 ns (samples, fast hold) | r29 |
-| slice utilisation | 53% | 52.58% (cells 0.757 mm2 and SRAMs 0.600 mm2 over a 2.582 mm2 core) | r29 |
-| plain channels between slices | at most 30 um | 20.00 um (three channels) | r29 |
-| outline | slice at most 2.62 mm2, block at most 13.4 mm2 | 2207.2 x 1179.36 um (2.603 mm2), 8908.8 x 1502.04 um (13.381 mm2, 5.93:1) | r29 |
-| global route overflow | none | 0 at both levels | r29 |
-| router violations, antennas | none | 0 and 0 at both levels | r29 |
-| static IR drop | 3% (2% top, 1% slice) | top 0.174%, slice 0.066%, sum 0.187% | r29 |
-| TM2.bR spacing | 5 um beside wide TopMetal2 | 0 places below 5 um (closest 5.97 um) | r29 |
-| DRC, LVS | clean | 0 and match at both levels; the kit's extra rules 0 at both levels (the top's in a run of their own) | r29, r30 |
-| slice cells | about 18,000 (36,000 planned, at most 54,000) | 25,507 synthesized, 23,770 in the final netlist without buffers and ties | r29 |
-| top's own cells | about 13,000 (26,000 planned, at most 39,000) | 5,275 synthesized, 4,913 in the final netlist without buffers and ties | r29 |
-| power, sustained workload | . | slice 30.4 mW, block 133.5 mW (typical corner) | r29 |
-| trigger throughput | 96/LANES cycles per trigger | 23.95 cycles at LANES = 4 (95.8 of 96) | r29 |
-| sustained workload at 510 crossings | no accept lost | dropped_triggers 0 | r04, r29 |
+| core clock, slow corner, slice | 8.32 ns, setup met | WNS +0.222 ns | r29, r31 |
+| core clock, slow corner, top | 8.32 ns, setup met | WNS +0.363 ns | r31 |
+| hold, slice, slow / typical / fast | met | +0.148 / +0.062 / +0.014 ns, both modes | r29, r31 |
+| hold and removal, top, slow / typical / fast | met | +0.067 / +0.044 / +0.037 ns, both modes | r31 |
+| flat timing, both levels, both corners and modes | no violation | setup +0.363 ns, hold +0.014 ns; six edge-strip paths, hold at least 0.536 ns | r31 |
+| budget record | no negative flat slack | none negative, worst 0.124 ns (samples, fast hold) | r31 |
+| slice utilisation | 53% | 52.58% (cells 0.757 mm2 and SRAMs 0.600 mm2 over a 2.582 mm2 core) | r29, r31 |
+| plain channels between slices | at most 30 um | 20.00 um (three channels) | r31 |
+| outline | slice at most 2.62 mm2, block at most 13.4 mm2 | 2207.2 x 1179.36 um (2.603 mm2), 8908.8 x 1502.04 um (13.381 mm2, 5.93:1) | r31 |
+| global route overflow | none | 0 at both levels | r31 |
+| router violations, antennas | none | 0 and 0 at both levels | r31 |
+| static IR drop | 3% (2% top, 1% slice) | top 0.174%, slice 0.066%, sum 0.187% | r31 |
+| TM2.bR spacing | 5 um beside wide TopMetal2 | 0 places below 5 um (closest 5.97 um) | r31 |
+| DRC, LVS | clean | 0 and match at both levels; the kit's extra rules 0 on the slice, not yet run to the end on the top of r31 (0 on release 1.1's top) | r31, r30 |
+| slice cells | about 18,000 (36,000 planned, at most 54,000) | 25,507 synthesized, 23,770 in the final netlist without buffers and ties | r29, r31 |
+| top's own cells | about 13,000 (26,000 planned, at most 39,000) | 5,238 synthesized, 4,898 in the final netlist without buffers and ties | r31 |
+| power, sustained workload | . | slice 30.4 mW, block 133.3 mW (typical corner) | r31 |
+| trigger throughput | 96/LANES cycles per trigger | 23.95 cycles at LANES = 4 (95.8 of 96) | r31 |
+| sustained workload at 510 crossings | no accept lost | dropped_triggers 0 | r04, r31 |
 | largest trigger latency | 12.7 us (509 crossings) | 510 crossings (12.72 us) | r04 |
 | read launch, empty trigger FIFO | at most 5 cycles | 3 or 4 cycles (test=latency) | r04 |
-| RTL coverage | 90% lines and branches | top 98.7% / 98.8%, slice 100% / 100% | r29 |
-| mutants | 85% all, 70% control | top 96.7% / 90%, slice 96.7% / 85%; the slice's other survivors answered by proofs | r20, r24, r29 |
-| scan shift, every chain | every bit through | 21 chains of the top and 4 of the slice, on the final netlists | r29 |
+| RTL coverage | 90% lines and branches | top 98.7% / 98.8%, slice 100% / 100% | r31 |
+| mutants | 85% all, 70% control | top 90% / 90%, slice 93.3% / 85%; the three reset mutants of the sample path bounded by proofs, the slice's other survivors answered by proofs | r20, r32, r31 |
+| scan shift, every chain | every bit through | 21 chains of the top and 4 of the slice, on the final netlists | r31 |
 
 Timing figures are sign-off's, with extracted parasitics, 5% OCV and, at
 the top, the slice's routed views. Power comes from the sustained workload's
@@ -141,38 +144,39 @@ own is needed beyond sign-off's.
 
 `signoff/pending` is empty. What is left, in short:
 
-- The routed slice starts its ECO clean (r27, r29), after the flow
+- The routed slice starts its ECO clean (r27, r29, r31), after the flow
   changes of r25: chains stitched behind one clock gate as long as they
   can be, balanced reset trees at both levels before the clock tree, SRAM
   pins far from their drivers buffered at the tree stage, and hold
-  repaired with 0.1 ns of margin at global route. The routed top starts
-  with 35 violations (r19: 75), 21 of them setup misses in one cone of the
-  cluster merge that global route estimated 1.15 ns better than the
-  extracted wires gave, and the ECO clears them in two rounds of about
-  three minutes each. The ECO keeps no round that breaks the router's or
-  the antenna rules (`make eco-gate-selftest`).
-- The kit's extra DRC rules found nothing on either final GDS file of
-  release 1.1 (r30). The slice's sign-off runs them itself. The top's
-  sign-off runs the main deck only, as signoff does at a release over
-  10,000 cells, so `make drc-extra` runs the top's configuration with them
-  switched on: 862 rules, no marker, and the minimum-area markers that the
-  r09 top had shown are gone. At two jobs the extra rules run as one part
-  on one thread (2 h 18 min); at eight they split into six parts. The run
-  shared the machine with the end of r29, so its time is not that of a
-  machine to itself.
-- Mutant 3 of the slice (`write_delay`'s `oldest` without reset) is killed
-  by the bench's `counter` run (r24), now that the specification gives the
-  zeros that a core reset leaves in buffer rows 509 to 511. The inverted
-  row clock gate in the window store (mutant 11) is proved to change no
-  output under the top's window controller in functional mode (r20), in
-  two proofs whose joining step is argued in the proof file rather than
-  checked by a tool. Mutant 3's effect on when link words arrive after an
-  unfilled window is not checked, since the specification does not give
-  that timing.
-- The interface document records a hazard of the RTL: a strobe out of
-  phase shortens a crossing so that one buffer row is never written, and a
-  later window reads that row's stale samples (or, within 512 crossings
-  of a core reset, the reset's zeros in rows 509 to 511) without a flag.
+  repaired with 0.1 ns of margin at global route. The routed top of r31
+  starts with 45 violations (r29: 35), and the ECO clears them in two
+  rounds (9 min 46 s in all). Its worst setup miss, -0.199 ns, is again in
+  the cone of the cluster merge that global route had estimated better
+  than the extracted wires gave (r29: -0.669 ns). The ECO keeps no round
+  that breaks the router's or the antenna rules (`make
+  eco-gate-selftest`).
+- The top's sign-off runs the kit's main DRC deck only, as signoff does at
+  a release over 10,000 cells, while the slice's sign-off runs the extra
+  rules too. `make drc-extra` runs the top's configuration with them
+  switched on. On release 1.1's top (r30) they gave no marker in 862
+  rules. On release 1.2's top they have not yet run to the end, so that
+  part of the DRC row is open. At six jobs beside the slice's sign-off,
+  four parts took 35 GB within six minutes, and the kernel stopped one of
+  them for want of memory, so the command must run on a machine to itself.
+- Three reset mutants of the sample path survive the bench (r31): the
+  slice's mutant 3 (`write_delay`'s `oldest` without reset) and the top's
+  mutants 19 (`newer` in slice 1) and 24 (`sample_capture`'s `sample` in
+  slice 3). Each changes only what a core reset leaves in buffer rows 509
+  to 511, and since every crossing is written, only unfilled windows read
+  those rows before they are rewritten. An unfilled event has no cluster
+  words, so the mutants can only move later link words, a timing that the
+  specification does not give. Proofs under the top's window controller
+  show that each changes the data of exactly one SRAM write per core reset
+  (r32). The step from there to the link is argued in the run record, not
+  proved. The inverted row clock gate in the window store (mutant 11) is
+  proved to change no output under the top's window controller in
+  functional mode (r20), in two proofs whose joining step is argued in the
+  proof file rather than checked by a tool.
 - The integration notes quote the clock latencies and view figures of run
   r19's hand-off. Release 1.1's views were written from r29 by the same
   recipe, and their figures have not been read into the notes.
