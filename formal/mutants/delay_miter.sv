@@ -1,9 +1,13 @@
-// Write delay harness: dbt_slice against the copy whose oldest delay-line row has no reset,
-// both driven by the top's crossing counter, window controller and reset distribution. The
-// checks compare what the two slices give the SRAM write port.
-// CLAIM_ONLY leaves just the comparison, for the searches that must fail. FREE_COMMANDS drives
-// the command pins from free inputs, and ANY_ROW drops the exception for row 509.
+// Write delay harness: dbt_slice against a copy with one register of its sample path without
+// reset, both driven by the top's crossing counter, window controller and reset distribution.
+// The checks compare what the two slices give the SRAM write port.
+// RESET_ROWS is 1, 2 or 3 for the copy whose oldest row, newer row or sample register has no
+// reset. The writes to rows 509 up to 508 + RESET_ROWS may differ, and the lemmas allow that
+// only while fewer than RESET_ROWS captures have followed the reset. CLAIM_ONLY leaves just the
+// comparison, for the searches that must fail. FREE_COMMANDS drives the command pins from free
+// inputs, and ANY_ROW drops the exception.
 module delay_miter #(
+    parameter int RESET_ROWS    = 1,
     parameter bit FREE_COMMANDS = 0,
     parameter bit ANY_ROW       = 0
 ) (
@@ -205,43 +209,49 @@ module delay_miter #(
         assert (u_gate.seq_write_q == gold_write);
         assert (u_gate.seq_row_q == gold_row);
         if (gold_write && gate_data != gold_data) begin
-            assert (!ANY_ROW && gold_row == 9'd509);
+            assert (!ANY_ROW && gold_row >= 9'd509 && gold_row < 9'd509 + RESET_ROWS);
         end
     end
 
 `ifndef CLAIM_ONLY
-    // A capture has shifted the delay line since the slice's reset, and the writes before it
-    logic       shifted;
+    // Captures since the slice's reset, up to RESET_ROWS, and the writes before them
+    logic [1:0] shifts;
     logic [1:0] early_writes;
 
     always_ff @(posedge clk_core or negedge slice_rst_n[0]) begin
         if (!slice_rst_n[0]) begin
-            shifted <= 1'b0;
+            shifts <= 2'd0;
             early_writes <= 2'd0;
         end else begin
-            if (u_gold.seq_capture_q) begin
-                shifted <= 1'b1;
+            if (u_gold.seq_capture_q && shifts != 2'(RESET_ROWS)) begin
+                shifts <= shifts + 2'd1;
             end
-            if (gold_write && !shifted && early_writes != 2'd3) begin
+            if (gold_write && shifts != 2'(RESET_ROWS) && early_writes != 2'd3) begin
                 early_writes <= early_writes + 2'd1;
             end
         end
     end
 
-    // The slice writes zeros until the first shift, and exactly one write comes before it
+    // Zeros to rows 509, 510 and 511 in turn, one write per capture
     always @(posedge clk_core) begin
-        if (!shifted) begin
+        if (shifts != 2'(RESET_ROWS)) begin
             assert (gold_data == '0);
-            assert (early_writes <= 2'd1);
+            assert (early_writes <= shifts + 2'd1);
             if (gold_write) begin
-                assert (gold_row == 9'd509);
+                assert (early_writes == shifts);
+                assert (gold_row == 9'd509 + 9'(shifts));
             end
-        end else begin
-            assert (gate_data == gold_data);
         end
         assert (u_gate.seq_capture_q == u_gold.seq_capture_q);
-        assert (u_gate.u_capture.sample == u_gold.u_capture.sample);
-        assert (u_gate.u_delay.newer == u_gold.u_delay.newer);
+    end
+
+    // The copy's register without reset keeps its value through the reset, and each capture
+    // moves that value one stage on, so only the write that follows RESET_ROWS - 1 captures
+    // can differ.
+    always @(posedge clk_core) begin
+        assert (u_gate.u_capture.sample == u_gold.u_capture.sample || RESET_ROWS == 3 && shifts == 2'd0);
+        assert (u_gate.u_delay.newer == u_gold.u_delay.newer || RESET_ROWS >= 2 && shifts == 2'(RESET_ROWS - 2));
+        assert (gate_data == gold_data || shifts == 2'(RESET_ROWS - 1));
     end
 `endif
 

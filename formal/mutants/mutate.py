@@ -128,6 +128,25 @@ def delay_row_without_reset(row):
 """)]
 
 
+SAMPLE_BLOCK = """    always_ff @(posedge capture_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample <= '0;
+        end else begin
+            sample <= fe_sample;
+        end
+    end
+"""
+
+
+def sample_without_reset():
+    """The sample register on a flop with no reset, as the tool's lost reset."""
+    return [("sample_capture.sv", SAMPLE_BLOCK,
+             """    always_ff @(posedge capture_clk) begin
+        sample <= fe_sample;
+    end
+""")]
+
+
 MUTANTS = {
     # survivors of the slice's mutants check
     "lane1_pedestal": pedestal_stuck(1),
@@ -142,6 +161,8 @@ MUTANTS = {
     "lane3_start_pedestal": start_pedestal(3),
     "lane0_last_early": last_on_first(0),
     "newer_without_reset": delay_row_without_reset("newer"),
+    # a survivor of the top's check, bounded like oldest_without_reset
+    "sample_without_reset": sample_without_reset(),
 }
 
 
