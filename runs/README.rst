@@ -38,6 +38,7 @@ r26  one call at d4b8718 (lost; see r27)      top route (lost)       +0.205  0  
 r27  one call at 0f8d3eb, repeat r27b         top ECO (failed)       +0.205  0       +0.150 / +0.014         0         0    slice databases equal in r27b and r26; top ECO round 0 35, then DPL-0033 on two buffers off the site grid
 r29  release 1.1: one call at bffc7e9         release and hand-off   +0.222  0       +0.084 / +0.014 flat    0         0    both levels SIGNOFF PASS, every own check passes; slice databases equal in r29b; top ECO round 0 35; utilisation 52.58%
 r30  extra DRC rules on r29 (make drc-extra)  DRC                    .       .       .                       .         0    862 rules on the top's GDS, 0 markers in 2 h 18 min on one thread; the slice's ran in its sign-off, 0
+r32  reset mutants of the sample path         RTL                    .       .       .                       .         .    top mutants 19 and 24 bounded like mutant 3; each changes one write per core reset
 ===  =======================================  =====================  ======  ======  ======================  ========  ===  =================================================================
 
 Overflow is that of global routing and DRC that of detailed routing; a
