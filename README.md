@@ -30,7 +30,8 @@ unwritten and the overwrite check sees every waiting window, and the AHB
 side's held request fields without reset. The figures in the table below
 are r31's. Release 1.1 (commit `bffc7e9`, run r29) and release 1.0 (commit
 `2e02184`, run r19) were signed off the same way. Commits after the release
-change only records and documents.
+change only records, documents and the mutant proofs of run r32, which
+the sign-off command does not read.
 
 The last change to `rtl/` is commit `49795b8`, which every layout of release
 1.2 used.
