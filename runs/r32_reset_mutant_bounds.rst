@@ -129,6 +129,10 @@ task                        result  time   sby summary
 ``lanes_live_rows_free``    FAIL    2:59   failed assertion at slice_miter.sv, step 35
 ==========================  ======  =====  ==================================================
 
+``make mutant-proofs`` then ran the three files again in the main tree at
+commit ``09d86f5``, beside other work, and ended with status 0 in 13 min 44 s,
+every task as in the tables above.
+
 Not done
 --------
 
@@ -140,6 +144,6 @@ Not done
   merge one at a time (r24), so the stale row can change when the later link
   words arrive. That is not checked, because the specification does not give
   that timing.
-- The three mutants stay survivors, and the sign-off tool's mutants checks
-  were not run again.
+- The three mutants stay survivors of the sign-off tool's mutants checks
+  (run r31), which do not read these proofs.
 - Test mode and scan shift are not covered.
