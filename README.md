@@ -179,7 +179,7 @@ own is needed beyond sign-off's.
   functional mode (r20), in two proofs whose joining step is argued in the
   proof file rather than checked by a tool.
 - The integration notes quote the clock latencies and view figures of run
-  r19's hand-off. Release 1.1's views were written from r29 by the same
+  r19's hand-off. Release 1.2's views were written from r31 by the same
   recipe, and their figures have not been read into the notes.
 - The hand-off SDC files set no propagated clocks. The integration notes
   tell the chip to time the block with propagated clocks, and the timing
