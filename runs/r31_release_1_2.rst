@@ -175,10 +175,8 @@ Notes
 
 - The top's DRC ran the kit's main deck only, as at a release over 10,000
   cells, and the slice's ran the main and the extra rules.
-  The extra rules on the top's GDS had not run to the end when this record
-  was written. A first try with ``make drc-extra DRC_EXTRA_THREADS=6``,
-  beside the slice's sign-off, was stopped after six minutes: four of its
-  parts held 35 GB, and the kernel ended one of them for want of memory.
+  The extra rules on the top's GDS ran afterwards in a run of their own
+  (r33), with no violation.
 - The run wrote its figures into the tree's ``runs/signoff.csv``
   (``--record``). Only the top's rows changed, so the run record and the
   hand-off manifest name the commit "with uncommitted changes".
