@@ -51,6 +51,7 @@ module dbt_core #(
   logic        drop;
   logic        next_valid;
   logic [8:0]  next_row;
+  logic        next_overwritten;
   logic        launch;
   logic        write_load;
   logic        start;
@@ -166,6 +167,7 @@ module dbt_core #(
     .write_row        (write_row),
     .next_valid       (next_valid),
     .next_row         (next_row),
+    .next_overwritten (next_overwritten),
     .launch           (launch),
     .pop              (start),
     .head_crossing    (head_crossing),
@@ -184,6 +186,7 @@ module dbt_core #(
     .write_row        (write_row),
     .next_valid       (next_valid),
     .next_row         (next_row),
+    .next_overwritten (next_overwritten),
     .launch           (launch),
     .write_load       (write_load),
     .start            (start),

@@ -23,6 +23,7 @@ module trigger_fifo (
 
   output logic        next_valid,
   output logic [8:0]  next_row,
+  output logic        next_overwritten,
   input  logic        launch,
 
   input  logic        pop,
@@ -70,6 +71,7 @@ module trigger_fifo (
   assign unread_waiting = unread != 4'd0;
   assign next_valid = unread_waiting || push;
   assign next_row = unread_waiting ? entry_row[read_index] : accept_row;
+  assign next_overwritten = unread_waiting && entry_overwritten[read_index];
   assign launch_incoming = launch && !unread_waiting;
 
   assign head_crossing = entry_crossing[head_index];

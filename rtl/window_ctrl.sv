@@ -3,7 +3,9 @@
 // sequence of five rows for the oldest unread trigger as soon as no other
 // sequence runs and a window of the store is free, and starts the lanes on
 // the oldest read window once it has settled, the lanes are idle and a
-// trigger credit is free. Every seq_ output comes from this one register set.
+// trigger credit is free. A read of a row whose crossing has not been
+// written yet waits for its write. Every seq_ output comes from this one
+// register set.
 module window_ctrl #(
   parameter int LANES = 4
 ) (
@@ -15,6 +17,7 @@ module window_ctrl #(
 
   input  logic       next_valid,
   input  logic [8:0] next_row,
+  input  logic       next_overwritten,
   output logic       launch,
   output logic       write_load,
   output logic       start,
@@ -36,6 +39,7 @@ module window_ctrl #(
   localparam logic [TIMER_BITS-1:0] TIMER_START = TIMER_BITS'(LANE_CYCLES - 1);
 
   logic                  reading;
+  logic                  read_recent;
   logic [8:0]            read_row;
   logic [2:0]            read_slot;
   logic [1:0]            read_window;
@@ -50,6 +54,10 @@ module window_ctrl #(
   logic                  read_load;
   logic                  lanes_busy;
   logic                  window_free;
+  logic [8:0]            newest_lead;
+  logic [8:0]            read_lead;
+  logic                  launch_recent;
+  logic                  read_held;
   logic                  issue_read;
   logic [8:0]            issue_row;
   logic [2:0]            issue_slot;
@@ -70,8 +78,20 @@ module window_ctrl #(
   assign launch = !reading && next_valid && window_free;
   assign start = ready_windows != 2'd0 && !lanes_busy && credits != 2'd0;
 
+  // Rows not yet written
+  // The three crossings after the last write command have no row yet, and
+  // at L of 3 or less they can end a window. A strobe sampled at phase 1 adds
+  // a read slot ahead of their writes, so we hold each read of such a row
+  // until its write. A window is recent when its newest row lies 1 to 3 rows
+  // after the write row at launch. An older window with that lead has lost
+  // row K-3 already and is flagged overwritten, so it is never held.
+  assign newest_lead = next_row + 9'd4 - write_row;
+  assign launch_recent = newest_lead[8:2] == '0 && newest_lead[1:0] != '0 && !next_overwritten;
+  assign read_lead = read_row - write_row;
+  assign read_held = reading && read_recent && read_lead[8:2] == '0 && read_lead[1:0] != '0;
+
   // Read command of this edge
-  assign issue_read = (reading || launch) && read_load;
+  assign issue_read = (reading || launch) && read_load && !read_held;
   assign issue_row = reading ? read_row : next_row;
   assign issue_slot = reading ? read_slot : 3'd0;
   assign issue_window = reading ? read_window : next_window;
@@ -80,6 +100,7 @@ module window_ctrl #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reading <= 1'b0;
+      read_recent <= 1'b0;
       read_row <= 9'd0;
       read_slot <= 3'd0;
       read_window <= 2'd0;
@@ -97,6 +118,7 @@ module window_ctrl #(
         read_window <= next_window;
       end
       if (launch) begin
+        read_recent <= launch_recent;
         next_window <= (next_window == 2'd2) ? 2'd0 : next_window + 2'd1;
       end
     end
