@@ -216,7 +216,12 @@ the phase at the edge s that samples the strobe.
 =============  ===================  ==============================================================
 
 Every crossing is written in all three cases. A read sequence that meets the
-changed crossing takes its remaining reads at the next read slots.
+changed crossing takes its remaining reads at the next read slots, but never
+reads a row before that row's crossing is written. At L of 3 or less a
+lengthened crossing can put a read slot ahead of the write of row K-1, K or
+K+1, and the read of that row then waits for the first read slot after its
+write. The lanes start later by the same number of edges. The first read of
+a window is never held.
 
 An accept sampled at edge a belongs to crossing A, the number of capture
 edges strictly before a. With the latency register L, the triggered crossing

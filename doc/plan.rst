@@ -110,7 +110,8 @@ An accept sampled at edge a enters the trigger FIFO with its window row
 ``(A - L - 3) mod 512`` and its flags. Its entry stays in the FIFO until the
 lanes start on its window, and a separate read pointer marks the oldest entry
 whose window has not been read. A read sequence is five read commands at the
-next five read-slot edges, oldest row first. A sequence for the oldest unread
+next five read-slot edges, oldest row first, and a read of a row that has not
+been written yet waits for its write (below). A sequence for the oldest unread
 entry starts at the first edge T at which
 
 - no other sequence is in progress at T;
@@ -135,11 +136,30 @@ steady phase. Edges are SRAM edges, as offsets from a.
 
 Row K-3 shares its address with crossing K+509, which is written at the first
 write slot after capture K+511. The slack is the number of edges by which the
-first read may be held back and still come before that write. The newest row
-K+1 is written 3L-2 or more edges before the fifth read, so every L from 1
-works. The largest latency is therefore 510 crossings (12.72 us), and
-LATENCY accepts 1 to 510. Without the two delay-line rows the largest latency
-would be 508.
+first read may be held back and still come before that write. The largest
+latency is therefore 510 crossings (12.72 us), and LATENCY accepts 1 to 510.
+Without the two delay-line rows the largest latency would be 508.
+
+At the short end the newest rows can still be on their way to the SRAMs. In
+steady phase the newest row K+1 is written 3L-2 edges before the fifth read,
+but a strobe sampled at phase 1 adds a read slot ahead of that write and
+delays the write by one edge. At L = 1 a single such strobe after the accept
+(at a+3 in the table's second row) would bring the fifth read one edge before
+the write of crossing K+1, so it would read crossing K-511. The sequencer
+therefore marks a window recent when, at launch, its newest row lies 1 to 3
+rows after the row of the last write command, which only happens at L of 3
+or less. Each read of a recent window whose row is still in that range waits,
+and goes out at the first read slot after the write of its row. Row K-3 is
+always written before the accept, so the first read is never held and the
+launch times above stand. The held reads move the window's ready time and
+the lane start later by the same number of edges.
+
+An old window whose row K-3 has just been overwritten also has its newest row
+1 to 3 rows ahead, but it is flagged ``overwritten`` by then and is not held.
+An old window that still has row K-3 has its newest row at least five rows
+ahead, so it is not held either, and the slack figures above are unchanged.
+A recent window is held for a few edges only, hundreds of crossings before
+any of its rows could be overwritten.
 
 The top decides ``overwritten`` by comparing, at every write command, the
 written row with the window row of every entry whose window has not been
