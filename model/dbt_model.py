@@ -602,7 +602,7 @@ class CoreModel:
                 first_read_pending=[], rewrite_pending=[], sequence=None, windows={},
                 last_start=-10 ** 9, meeting_before={},
                 credits=TRIGGER_CREDITS, event_number=0, pending_drops=0, delayed=None,
-                pending={})
+                pending={}, written=-4)
             pipeline.reset()
 
         epoch = None
@@ -710,7 +710,7 @@ class CoreModel:
                 overwritten=False, overwrite_edge=None, crossing=crossing_value,
                 event=state["event_number"], dropped=min(state["pending_drops"], 15),
                 dropped_count=state["pending_drops"], phase=phase_history[edge],
-                read_start=None, first_read=None, last_read=None, read_data=[None] * 5,
+                read_start=None, first_read=None, last_read=None, read_data=[None] * 5, held=[],
                 started=None, skip=False, words=None, clusters=None, window_rows=None,
                 config=None, meeting=None, sent=None, epoch=epoch.index, rewrite=None)
             state["event_number"] = (state["event_number"] + 1) % EVENT_WRAP
@@ -839,7 +839,13 @@ class CoreModel:
                     state["sequence"] = [candidate, 0]
                     break
             sequence = state["sequence"]
-            if sequence is not None and read_slot:
+            # A read of a crossing that is still in the delay line waits for the write slot of its
+            # row. Row K-3 is always written by then, and the later rows can be late only at
+            # LATENCY 3 or less, after strobes sampled at phase 1.
+            if (sequence is not None and read_slot and sequence[1] > 0
+                    and sequence[0].K - 3 + sequence[1] > state["written"]):
+                sequence[0].held.append(sequence[1])
+            elif sequence is not None and read_slot:
                 trigger, slot = sequence
                 if slot == 0:
                     trigger.first_read = edge
@@ -858,6 +864,7 @@ class CoreModel:
             if write_slot:
                 crossing_index = state["captures_loaded"] - 3
                 row = crossing_index % ROWS
+                state["written"] = crossing_index
                 for trigger in state["first_read_pending"]:
                     if trigger.window_row == row and not trigger.overwritten:
                         trigger.overwritten = True
