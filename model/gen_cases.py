@@ -20,7 +20,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from dbt_model import (  # noqa: E402
     CROSSING_WRAP, LANES, MARKER, PEDESTAL_BASE, REG_ACCEPTS, REG_DROPPED,
     REG_INFO, REG_LATENCY, REG_LOST, REG_WEIGHTS, STRIPS, THRESHOLD_BASE,
-    WINDOWS, Config, CoreInput, CoreModel, PipelineParams, ScenarioError, Variant,
+    WINDOWS, Cluster, Config, CoreInput, CoreModel, PipelineParams, ScenarioError, Variant,
     apply_change, baseline, baseline_row, crrc_shape, crrc_weights, decode_events, deconvolve,
     fast_schedule, find_clusters, monte_carlo_loss, random_accepts, register_access,
     strip_flags, trigger_clusters, weights_of, weights_register)
@@ -61,6 +61,16 @@ PLACE_THRESHOLD = 28
 PLACE_ROWS = [(35, 40, 40, 40, 0), (0, 40, 35, 35, 35), (0, 35, 35, 40, 40),
               (0, 0, 0, 35, 80), (0, 20, 0, 35, 40)]
 STIM_LIMIT = 1_500_000
+
+# Accepts at LATENCY 1 to 3 with a strobe out of phase at one edge near each. A strobe sampled
+# at phase 1 may be followed by more at the gaps given. A gap of 4 lengthens the next crossing
+# as well, and a gap of 1 lengthens the same crossing once more. The accepts are 33 crossings
+# apart, so no window meets another or the rows 512 crossings older than another.
+LATE_LATENCIES = (1, 2, 3)
+LATE_OFFSETS = range(-4, 11)
+LATE_GAPS = [(), (4,), (4, 4), (1,), (1, 1)]
+LATE_SPACING = 99
+LATE_STRIP_STEP = 24
 
 VARIANTS = [
     Variant("nominal"),
@@ -777,6 +787,156 @@ def distinct_pattern_checks(case, triggers):
     return check
 
 
+def strobe_patterns(case, cycle, latency):
+    """One accept for each strobe pattern, at every accept phase."""
+    cycle = case.sequence(cycle, [("w", REG_LATENCY, latency), ("r", REG_LATENCY)]) + 250
+    late = []
+    for phase in range(3):
+        for offset in LATE_OFFSETS:
+            kind = (phase + offset) % 3
+            if kind == 0:
+                continue
+            for gaps in LATE_GAPS if kind == 1 else [()]:
+                accept = case.accept(case.with_phase(cycle, phase))
+                edges = [accept + offset]
+                for gap in gaps:
+                    edges.append(edges[-1] + gap)
+                assert case.phase(edges[0]) == kind
+                for edge in edges:
+                    case.strobe(edge)
+                late.append((accept, edges))
+                cycle = accept + LATE_SPACING
+    return cycle, late
+
+
+def capture_groups(case):
+    """Bench rows that some reading captures as the same crossing, each row mapped to its group."""
+    parent = {}
+
+    def find(j):
+        while parent.get(j, j) != j:
+            j = parent[j]
+        return j
+
+    runs = [CoreModel(core_input(case, case.writes, {}, planned=False), variant).run()
+            for variant in VARIANTS]
+    for epochs in zip(*(run.epochs for run in runs)):
+        for rows in zip(*(epoch.captures for epoch in epochs)):
+            for j in rows[1:]:
+                if find(j) != find(rows[0]):
+                    parent[find(j)] = find(rows[0])
+    groups = {}
+    for j in set(parent) | set(parent.values()):
+        groups.setdefault(find(j), set()).add(j)
+    members = {}
+    for group in groups.values():
+        assert len(group) <= 3, f"bench rows {sorted(group)} share a crossing"
+        for j in group:
+            members[j] = frozenset(group)
+    return members
+
+
+def planned_sample(case, j, strip):
+    if (j, strip) in case.exact:
+        return case.exact[(j, strip)]
+    return max(0, min(255, int(round(baseline(j, strip) + case.additions.get((j, strip), 0)))))
+
+
+def decisive_samples(rng, place, tied, old, free, config, strip):
+    """Raw samples of one strip over a window, a hit that changes when the sample at the place is
+    replaced by the old one, which lies at least 64 away. Places of one tie take one value. When
+    no such samples turn up and the old row is free, the old sample becomes 0 or 255."""
+    weights = weights_of(config.weights)
+
+    def outcome(raw):
+        return strip_flags(deconvolve(raw, config.pedestal[strip], weights), config.threshold[strip])[1:]
+
+    for attempt in range(50000):
+        values = {}
+        raw = [values.setdefault(tied[k], rng.randint(0, 255)) for k in range(5)]
+        older = rng.choice((0, 255)) if free and attempt >= 25000 else old
+        flags = outcome(raw)
+        if not flags[0] or abs(older - raw[place]) < 64:
+            continue
+        if outcome(raw[:place] + [older] + raw[place + 1:]) != flags:
+            return raw, older, flags[1]
+    raise ScenarioError(f"no samples found for place {place} of strip {strip}")
+
+
+def plan_late_rows(case, result, late):
+    """Five decisive strips in every window, one for each crossing of it."""
+    epoch = result.epochs[0]
+    by_accept = {t.accept: t for t in epoch.triggers}
+    members = capture_groups(case)
+
+    def group(j):
+        return members.get(j, frozenset((j,)))
+
+    # Rows that readings capture as one crossing are made equal
+    for rows in set(members.values()):
+        for j in rows:
+            assert not any(key[0] == j for key in case.additions), f"bench row {j} is planted twice"
+            for strip in range(STRIPS):
+                case.set_exact(j, strip, baseline(min(rows), strip))
+
+    # The rows 512 crossings older are planted too, where no other window reads them
+    late_accepts = {accept for accept, _ in late}
+    taken = set(case.probe_rows)
+    for accept, rows in case.windows.items():
+        if accept not in late_accepts and rows is not None:
+            taken.update(rows)
+    plans = []
+    designed = set()
+    older = set()
+    for accept, _ in late:
+        trigger = by_accept[accept]
+        window = [group(j) for j in case.windows[accept]]
+        old = [group(epoch.captures[n - 512]) for n in range(trigger.K - 3, trigger.K + 2)]
+        rows = set().union(*window)
+        assert not rows & (designed | taken), f"the window of the accept at {accept} meets another window"
+        designed |= rows
+        older |= set().union(*old)
+        plans.append((accept, window, old))
+    assert not designed & older, "a window row is the row 512 crossings older of another window"
+
+    for index, (accept, window, old) in enumerate(plans):
+        config = config_at(case, accept)
+        tied = [window.index(rows) for rows in window]
+        clusters = []
+        for place in range(5):
+            strip = 4 + index % 20 + LATE_STRIP_STEP * place
+            sample = planned_sample(case, min(old[place]), strip)
+            raw, value, pileup = decisive_samples(case.rng, place, tied, sample, not old[place] & taken,
+                                                  config, strip)
+            for rows, own in zip(window, raw):
+                for j in rows:
+                    case.set_exact(j, strip, own)
+            if value != sample:
+                for j in old[place]:
+                    case.set_exact(j, strip, value)
+            clusters.append(Cluster(strip, strip, pileup, False, False))
+        case.planted[accept] = clusters
+
+
+def late_row_checks(case, triggers):
+    """Each crossing of a window, and the set of crossings whose reads were held, replaced by
+    the rows 512 crossings older, changes the clusters."""
+    def check(case, nominal, segments):
+        captures = nominal.epochs[0].captures
+        for trigger in triggers:
+            assert trigger.read_data == [(0, n) for n in range(trigger.K - 3, trigger.K + 2)]
+            rows = window_samples(case, trigger.window_rows)
+            old = window_samples(case, [captures[n - 512] for n in range(trigger.K - 3, trigger.K + 2)])
+            true = trigger_clusters(rows, trigger.config)
+            assert true == case.planted[trigger.accept]
+            replaced = [{place} for place in range(5)] + ([set(trigger.held)] if trigger.held else [])
+            for places in replaced:
+                other = [old[k] if k in places else rows[k] for k in range(5)]
+                assert trigger_clusters(other, trigger.config) != true, (
+                    f"accept at {trigger.accept}: the old rows at {sorted(places)} change nothing")
+    return check
+
+
 def case_latency():
     case = Case("latency", 12)
     case.allow_capture_accepts = True
@@ -822,6 +982,10 @@ def case_latency():
             case.link(second + 200, LINK_READY)
         pairs.append((case.accept(first), case.accept(second)))
         cycle += 500
+    late = []
+    for latency in LATE_LATENCIES:
+        cycle, accepts = strobe_patterns(case, cycle, latency)
+        late += accepts
     case.sequence(cycle + 200, [("r", REG_LATENCY), ("r", REG_LOST)])
     case.end = cycle + 600
 
@@ -849,10 +1013,13 @@ def case_latency():
         for first, second in pairs:
             for cycle in (first, second):
                 spike_groups(case, case.windows[cycle], random_spikes(case.rng, 2))
+        plan_late_rows(case, result, late)
 
     nominal, results, words = run_case(case, planner)
     epoch = nominal.epochs[0]
     by_accept = {t.accept: t for t in epoch.triggers}
+    late_triggers = [by_accept[accept] for accept, _ in late]
+    case.checks.append(late_row_checks(case, late_triggers))
     for cycle in single_accepts:
         trigger = by_accept[cycle]
         trigger.probe_row = epoch.captures[trigger.K + 509] if trigger.L >= 508 else None
@@ -866,6 +1033,20 @@ def case_latency():
             case.meta.append((f"single_L{latency}_phase{trigger.phase}_slack_edges", slack))
     case.meta += [("accepts", len(case.accepts)), ("events", len(epoch.triggers)), ("lost", lost),
                   ("pairs", len(pairs)), ("dropped", 0)]
+
+    # Reads held for their rows, by latency and by row of the window
+    names = ["K-3", "K-2", "K-1", "K", "K+1"]
+    for latency in LATE_LATENCIES:
+        triggers = [t for t in late_triggers if t.L == latency]
+        held = [t for t in triggers if t.held]
+        case.meta += [(f"late_L{latency}_accepts", len(triggers)), (f"late_L{latency}_held_events", len(held))]
+        for slot in range(1, 5):
+            count = sum(slot in t.held for t in held)
+            if count:
+                case.meta.append((f"late_L{latency}_held_row_{names[slot]}", count))
+        if held:
+            case.meta.append((f"late_L{latency}_most_edges_held", max(len(t.held) for t in held)))
+    assert not any(t.held for t in late_triggers if t.L == 3)
     return case, nominal, words
 
 
