@@ -469,8 +469,8 @@ read from the RTL and no test checks it.
      - Nothing special. The strobe changes the phase from the next edge on, and the accept is numbered as at its own edge.
      - ``test=burst``
    * - ``fc_strobe`` out of phase
-     - The counter is realigned at once (table in Fast commands and samples), and every captured crossing is still written to its own row.
-     - ``test=counter`` (in its last epoch, at L = 11, five strobes sampled with ``phase(s) = 2``, each followed by a trigger that holds crossing n-2 at one place of its window; in three earlier epochs the rows 509, 510 and 511 are written after such a strobe)
+     - The counter is realigned at once (table in Fast commands and samples), every captured crossing is still written to its own row, and no row of a window is read before its crossing is written.
+     - ``test=counter`` (in its last epoch, at L = 11, five strobes sampled with ``phase(s) = 2``, each followed by a trigger that holds crossing n-2 at one place of its window; in three earlier epochs the rows 509, 510 and 511 are written after such a strobe), ``test=latency`` (at L = 1, 2 and 3, an accept in each phase with a strobe sampled at phase 1 or 2 at one edge from a-4 to a+10, or with two or three crossings lengthened in a row, and every crossing of each window decisive against the row 512 crossings older)
    * - Accept with the trigger FIFO full
      - The accept is dropped. It counts in ACCEPTS and DROPPED, takes no event number and is added to the ``dropped`` field of the next event (at most 15).
      - ``test=stall``
