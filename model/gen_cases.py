@@ -18,7 +18,7 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from dbt_model import (  # noqa: E402
-    CROSSING_WRAP, LANES, MARKER, PEDESTAL_BASE, REG_ACCEPTS, REG_DROPPED,
+    CROSSING_WRAP, FIFO_DEPTH, LANES, MARKER, N, PEDESTAL_BASE, REG_ACCEPTS, REG_DROPPED,
     REG_INFO, REG_LATENCY, REG_LOST, REG_WEIGHTS, STRIPS, THRESHOLD_BASE,
     WINDOWS, Cluster, Config, CoreInput, CoreModel, PipelineParams, ScenarioError, Variant,
     apply_change, baseline, baseline_row, crrc_shape, crrc_weights, decode_events, deconvolve,
@@ -1083,12 +1083,27 @@ def case_loss509():
     assert case.phase(short_strobe) == 2
     case.strobe(short_strobe)
     cycle = first + 700
+    earlier = list(case.accepts)
+
+    # Every FIFO slot once more at LATENCY 1, each accept launched as it arrives. A slot
+    # still holds the flags of its last trigger, and the slots of the flagged burst and
+    # slack accepts come round too. Each window needs its fifth read held.
+    cycle = case.sequence(cycle, [("w", REG_LATENCY, 1), ("r", REG_LATENCY)]) + 250
+    late = []
+    for _ in range(FIFO_DEPTH):
+        accept = case.accept(case.with_phase(cycle, 1))
+        assert case.phase(accept + 3) == 1
+        case.strobe(accept + 3)
+        late.append((accept, [accept + 3]))
+        cycle = accept + LATE_SPACING
+    late_accepts = {accept for accept, _ in late}
 
     case.sequence(cycle + 300, [("r", REG_LOST), ("r", REG_DROPPED)])
     case.end = cycle + 800
 
     def planner(case, result):
-        plan_random_spikes(case, case.accepts, 1, 2, probability=0.3)
+        plan_random_spikes(case, earlier, 1, 2, probability=0.3)
+        plan_late_rows(case, result, late)
 
     nominal, results, words = run_case(case, planner)
     epoch = nominal.epochs[0]
@@ -1102,7 +1117,22 @@ def case_loss509():
     slack_triggers = [by_accept[a] for a in slack]
     assert [t.overwritten for t in slack_triggers] == [False, False, False, True]
     assert slack_triggers[3].overwrite_edge > short_strobe
-    margins = [t.rewrite - t.first_read - 1 for t in epoch.triggers if t not in slack_triggers]
+
+    # Short-latency tail, each accept alone in the FIFO and some on a flagged slot
+    late_triggers = [by_accept[accept] for accept, _ in late]
+    case.checks.append(late_row_checks(case, late_triggers))
+    position = {t.accept: index for index, t in enumerate(epoch.triggers)}
+    flagged_slots = []
+    for trigger in late_triggers:
+        index = position[trigger.accept]
+        assert epoch.triggers[index - 1].started + N < trigger.accept, (
+            f"the accept at {trigger.accept} finds the FIFO or the windows busy")
+        assert 4 in trigger.held and not trigger.overwritten, trigger.accept
+        if epoch.triggers[index - FIFO_DEPTH].overwritten:
+            flagged_slots.append(trigger.accept)
+    assert flagged_slots, "no short-latency accept takes the FIFO slot of a flagged trigger"
+    margins = [t.rewrite - t.first_read - 1 for t in epoch.triggers
+               if t not in slack_triggers and t.accept not in late_accepts]
     lost = lost_random + sum(lost_bursts)
     case.meta += [("closest_kept_slack_edges", min(m for m in margins if m >= 0)),
                   ("closest_lost_slack_edges", max(m for m in margins if m < 0))]
@@ -1112,8 +1142,11 @@ def case_loss509():
                   ("latency", 509)]
     case.meta += [("slack_accepts", ",".join(str(a) for a in slack)), ("slack_strobe", short_strobe),
                   ("slack_lost", 1)]
+    case.meta += [("late_latency", 1), ("late_accepts", len(late)),
+                  ("late_held_events", sum(bool(t.held) for t in late_triggers)),
+                  ("late_accepts_on_flagged_slots", ",".join(str(a) for a in flagged_slots))]
     shift = 3000 - case.grid_start(case.accepts[0])
-    accepts = sorted(a for a in case.accepts if a not in slack)
+    accepts = sorted(a for a in earlier if a not in slack)
     fast = fast_schedule([a + shift for a in accepts], 509)
     assert [item[1] for item in fast] == [by_accept[a].overwritten for a in accepts]
     assert [item[0] - shift for item in fast] == [by_accept[a].first_read for a in accepts]
