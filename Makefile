@@ -209,10 +209,15 @@ mutant-proofs:
 	MUTANT_DIR=build/formal/mutants/gates sby -f -j 3 --prefix build/formal/mutants/store formal/mutants/store_mutant.sby
 	MUTANT_DIR=build/formal/mutants/gates sby -f -j 3 --prefix build/formal/mutants/delay formal/mutants/delay_mutant.sby
 
-# Slice-to-merge credit link: no word lost, repeated or reordered
+# Slice-to-merge credit link: no word lost, repeated or reordered. Window
+# reads after their rows' writes, bounded to 60 cycles from the reset, and
+# the window controller and trigger FIFO of a57ded1, which must fail that.
 formal:
-	@mkdir -p build/formal
+	@mkdir -p build/formal/read_order_old
 	sby -f -j 2 --prefix build/formal/cluster_link formal/cluster_link.sby
+	git show a57ded1:rtl/window_ctrl.sv > build/formal/read_order_old/window_ctrl.sv
+	git show a57ded1:rtl/trigger_fifo.sv > build/formal/read_order_old/trigger_fifo.sv
+	OLD_RTL=build/formal/read_order_old sby -f -j 2 --prefix build/formal/read_order formal/read_order.sby reads held old_reads old_filled
 
 clean:
 	rm -rf $(SLICE) $(CORE)

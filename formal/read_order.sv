@@ -368,10 +368,12 @@ module read_order (
   end
 
 `ifndef OLD_PORTS
-  // A read slot in which the running sequence waits for its row's write
+  // A read held for its row's write, and a window read after it was overwritten
   always @(posedge clk) begin
     if (rst_n) begin
       read_held: cover (!write_load && u_window_ctrl.read_held);
+      stale_read: cover (seq_read && read_stale);
+      flagged_start: cover (start && head_overwritten);
     end
   end
 `endif
