@@ -210,14 +210,14 @@ mutant-proofs:
 	MUTANT_DIR=build/formal/mutants/gates sby -f -j 3 --prefix build/formal/mutants/delay formal/mutants/delay_mutant.sby
 
 # Slice-to-merge credit link: no word lost, repeated or reordered. Window
-# reads after their rows' writes, bounded to 60 cycles from the reset, and
-# the window controller and trigger FIFO of a57ded1, which must fail that.
+# reads after their rows' writes, bounded to 60 cycles from the reset, and a
+# copy of the window controller without its read hold, which must fail that.
 formal:
-	@mkdir -p build/formal/read_order_old
+	@mkdir -p build/formal/read_order_unheld
 	sby -f -j 2 --prefix build/formal/cluster_link formal/cluster_link.sby
-	git show a57ded1:rtl/window_ctrl.sv > build/formal/read_order_old/window_ctrl.sv
-	git show a57ded1:rtl/trigger_fifo.sv > build/formal/read_order_old/trigger_fifo.sv
-	OLD_RTL=build/formal/read_order_old sby -f -j 2 --prefix build/formal/read_order formal/read_order.sby reads held old_reads old_filled
+	sed 's/ && !read_held;$$/;/' rtl/window_ctrl.sv > build/formal/read_order_unheld/window_ctrl.sv
+	! cmp -s rtl/window_ctrl.sv build/formal/read_order_unheld/window_ctrl.sv
+	UNHELD_RTL=build/formal/read_order_unheld sby -f -j 2 --prefix build/formal/read_order formal/read_order.sby reads held unheld_reads unheld_filled
 
 clean:
 	rm -rf $(SLICE) $(CORE)

@@ -1,8 +1,7 @@
 // Read order harness: crossing_counter, trigger_fifo and window_ctrl wired as in dbt_core.
 // We number every crossing from the core reset, in wide signed counts kept beside the RTL, and
-// check each read command against the writes loaded before it. OLD_PORTS reads the sequencer
-// and FIFO from before they shared the next entry's overwritten flag, and FILLED_ONLY keeps to
-// accepts whose window starts at crossing 0 or later.
+// check each read command against the writes loaded before it. FILLED_ONLY keeps to accepts
+// whose window starts at crossing 0 or later.
 module read_order (
   input logic       clk,
   input logic       fc_accept,
@@ -88,9 +87,7 @@ module read_order (
     .write_row        (write_row),
     .next_valid       (next_valid),
     .next_row         (next_row),
-`ifndef OLD_PORTS
     .next_overwritten (next_overwritten),
-`endif
     .launch           (launch),
     .pop              (start),
     .head_crossing    (head_crossing),
@@ -109,9 +106,7 @@ module read_order (
     .write_row        (write_row),
     .next_valid       (next_valid),
     .next_row         (next_row),
-`ifndef OLD_PORTS
     .next_overwritten (next_overwritten),
-`endif
     .launch           (launch),
     .write_load       (write_load),
     .start            (start),
@@ -340,14 +335,12 @@ module read_order (
         if (!sequence_overwritten) begin
           sequence_ahead: assert (loaded_writes <= next_read + 16'sd515);
         end
-`ifndef OLD_PORTS
         if (u_window_ctrl.read_recent) begin
           recent_window: assert (!sequence_overwritten
                                  && loaded_writes <= next_read + 16'sd8);
         end else if (!sequence_overwritten) begin
           written_window: assert (sequence_base < -16'sd7 || loaded_writes >= sequence_base + 16'sd8);
         end
-`endif
       end
       sequence_age: assert (!reads_seen || sequence_base <= captures - 16'sd4 && sequence_base >= -16'sd513);
       sequence_entry: assert (!reads_seen || sequence_index == launch_index - 3'd1);
@@ -367,7 +360,6 @@ module read_order (
     end
   end
 
-`ifndef OLD_PORTS
   // A read held for its row's write, and a window read after it was overwritten
   always @(posedge clk) begin
     if (rst_n) begin
@@ -376,6 +368,5 @@ module read_order (
       flagged_start: cover (start && head_overwritten);
     end
   end
-`endif
 
 endmodule
