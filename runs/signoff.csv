@@ -7,20 +7,20 @@ dbt_core,bench_lanes,4
 dbt_core,bench_link_words,1387
 dbt_core,bench_lost,0
 dbt_core,bench_trigger_cycles,23.95
-dbt_core,cell_area_um2,184151
+dbt_core,cell_area_um2,186818
 dbt_core,core_area_um2,1.3296e+07
 dbt_core,die_area_um2,1.33814e+07
 dbt_core,excepted_endpoints,252
 dbt_core,exceptions,14
-dbt_core,hold_slack_ns,0.036565
+dbt_core,hold_slack_ns,0.034282
 dbt_core,max_delays_ns,8.32
 dbt_core,period_ns,8.32
-dbt_core,power_mw,133.291
-dbt_core,setup_slack_ns,0.363386
-dbt_core,synth_cells,5238
-dbt_core,timed_endpoints,11080
+dbt_core,power_mw,133.56
+dbt_core,setup_slack_ns,0.244255
+dbt_core,synth_cells,5429
+dbt_core,timed_endpoints,11086
 dbt_core,trigger_throughput,95.8
-dbt_core,wire_length_um,1.67221e+06
+dbt_core,wire_length_um,1.6831e+06
 dbt_slice,bench_accepts,250
 dbt_slice,bench_cycles,43968
 dbt_slice,bench_dropped_triggers,0
