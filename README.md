@@ -13,57 +13,55 @@ SRAMs.
 
 ![routed top](runs/images/dbt_core_routed.png)
 
-*The routed block (run r31), 8908.8 x 1502.04 um: the port strip along the
+*The routed block (run r34), 8908.8 x 1502.04 um: the port strip along the
 north edge, the four slices with their SRAM rows, and the band with the
 event-buffer SRAMs under the two branch points of the clock tree.*
 
-**Status: signed off.** Release 1.2 is commit `5ec1c64`, which run r31
+**Status: signed off.** Release 1.3 is commit `8b888ce`, which run r34
 signed off. There, `make signoff THREADS=8` gave SIGNOFF PASS at
 `dbt_slice` and `dbt_core`, every one of our own checks passed, and `make
-release` and `make handoff` followed in the same tree. The tree's build
-folder started empty on a new machine, and the layout stages ran there
-just before, from the same inputs. The slice came out byte for byte as in
-run r29, so the slice of release 1.2 is that of release 1.1. The top was
-laid out again for three mends of its RTL: a write slot after every capture
-command, so that a strobe out of phase no longer leaves a buffer row
-unwritten and the overwrite check sees every waiting window, and the AHB
-side's held request fields without reset. The figures in the table below
-are r31's. Release 1.1 (commit `bffc7e9`, run r29) and release 1.0 (commit
-`2e02184`, run r19) were signed off the same way. Commits after the release
-change only records, documents and the mutant proofs of run r32, which
-the sign-off command does not read.
+release` and `make handoff` followed in the same tree. The top was laid out
+again from synthesis for one mend of its window controller: a read of a row
+whose crossing has not been written yet now waits for that write, so that a
+strobe out of phase at LATENCY 1 to 3 can no longer make a window read a row
+512 crossings older. The slice's inputs did not change, so the slice of
+release 1.3 is that of releases 1.1 and 1.2 (run r29). The figures in the
+table below are r34's. Releases 1.2 (commit `5ec1c64`, run r31), 1.1
+(commit `bffc7e9`, run r29) and 1.0 (commit `2e02184`, run r19) were signed
+off the same way. Commits after the release change only records and
+documents, which the sign-off command does not read.
 
-The last change to `rtl/` is commit `49795b8`, which every layout of release
-1.2 used.
+The last change to `rtl/` is commit `eac00d5`, which the top's layout of
+release 1.3 used.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, slice | 8.32 ns, setup met | WNS +0.222 ns | r29, r31 |
-| core clock, slow corner, top | 8.32 ns, setup met | WNS +0.363 ns | r31 |
-| hold, slice, slow / typical / fast | met | +0.148 / +0.062 / +0.014 ns, both modes | r29, r31 |
-| hold and removal, top, slow / typical / fast | met | +0.067 / +0.044 / +0.037 ns, both modes | r31 |
-| flat timing, both levels, both corners and modes | no violation | setup +0.363 ns, hold +0.014 ns; six edge-strip paths, hold at least 0.536 ns | r31 |
-| budget record | no negative flat slack | none negative, worst 0.124 ns (samples, fast hold) | r31 |
-| slice utilisation | 53% | 52.58% (cells 0.757 mm2 and SRAMs 0.600 mm2 over a 2.582 mm2 core) | r29, r31 |
-| plain channels between slices | at most 30 um | 20.00 um (three channels) | r31 |
-| outline | slice at most 2.62 mm2, block at most 13.4 mm2 | 2207.2 x 1179.36 um (2.603 mm2), 8908.8 x 1502.04 um (13.381 mm2, 5.93:1) | r31 |
-| global route overflow | none | 0 at both levels | r31 |
-| router violations, antennas | none | 0 and 0 at both levels | r31 |
-| static IR drop | 3% (2% top, 1% slice) | top 0.174%, slice 0.066%, sum 0.187% | r31 |
-| TM2.bR spacing | 5 um beside wide TopMetal2 | 0 places below 5 um (closest 5.97 um) | r31 |
-| DRC, LVS | clean | 0 and match at both levels; the kit's extra rules 0 at both levels (the top's in a run of their own) | r31, r33 |
-| slice cells | about 18,000 (36,000 planned, at most 54,000) | 25,507 synthesized, 23,770 in the final netlist without buffers and ties | r29, r31 |
-| top's own cells | about 13,000 (26,000 planned, at most 39,000) | 5,238 synthesized, 4,898 in the final netlist without buffers and ties | r31 |
-| power, sustained workload | . | slice 30.4 mW, block 133.3 mW (typical corner) | r31 |
-| trigger throughput | 96/LANES cycles per trigger | 23.95 cycles at LANES = 4 (95.8 of 96) | r31 |
-| sustained workload at 510 crossings | no accept lost | dropped_triggers 0 | r04, r31 |
+| core clock, slow corner, slice | 8.32 ns, setup met | WNS +0.222 ns | r29, r34 |
+| core clock, slow corner, top | 8.32 ns, setup met | WNS +0.244 ns | r34 |
+| hold, slice, slow / typical / fast | met | +0.148 / +0.062 / +0.014 ns, both modes | r29, r34 |
+| hold and removal, top, slow / typical / fast | met | +0.073 / +0.049 / +0.034 ns, both modes | r34 |
+| flat timing, both levels, both corners and modes | no violation | setup +0.244 ns, hold +0.014 ns; six edge-strip paths, hold at least 0.528 ns | r34 |
+| budget record | no negative flat slack | none negative, worst 0.096 ns (samples, fast hold) | r34 |
+| slice utilisation | 53% | 52.58% (cells 0.757 mm2 and SRAMs 0.600 mm2 over a 2.582 mm2 core) | r29, r34 |
+| plain channels between slices | at most 30 um | 20.00 um (three channels) | r34 |
+| outline | slice at most 2.62 mm2, block at most 13.4 mm2 | 2207.2 x 1179.36 um (2.603 mm2), 8908.8 x 1502.04 um (13.381 mm2, 5.93:1) | r34 |
+| global route overflow | none | 0 at both levels | r34 |
+| router violations, antennas | none | 0 and 0 at both levels | r34 |
+| static IR drop | 3% (2% top, 1% slice) | top 0.174%, slice 0.066%, sum 0.187% | r34 |
+| TM2.bR spacing | 5 um beside wide TopMetal2 | 0 places below 5 um (closest 5.97 um) | r34 |
+| DRC, LVS | clean | 0 and match at both levels (the top's with the kit's main deck); the kit's extra rules 0 at the slice (r34) and on release 1.2's top (r33), not run on r34's top | r34, r33 |
+| slice cells | about 18,000 (36,000 planned, at most 54,000) | 25,507 synthesized, 23,770 in the final netlist without buffers and ties | r29, r34 |
+| top's own cells | about 13,000 (26,000 planned, at most 39,000) | 5,429 synthesized, 5,046 in the final netlist without buffers and ties | r34 |
+| power, sustained workload | . | slice 30.4 mW, block 133.6 mW (typical corner) | r34 |
+| trigger throughput | 96/LANES cycles per trigger | 23.95 cycles at LANES = 4 (95.8 of 96) | r34 |
+| sustained workload at 510 crossings | no accept lost | dropped_triggers 0 | r04, r34 |
 | largest trigger latency | 12.7 us (509 crossings) | 510 crossings (12.72 us) | r04 |
 | read launch, empty trigger FIFO | at most 5 cycles | 3 or 4 cycles (test=latency) | r04 |
-| RTL coverage | 90% lines and branches | top 98.7% / 98.8%, slice 100% / 100% | r31 |
-| mutants | 85% all, 70% control | top 90% / 90%, slice 93.3% / 85%; the three reset mutants of the sample path bounded by proofs, the slice's other survivors answered by proofs | r20, r32, r31 |
-| scan shift, every chain | every bit through | 21 chains of the top and 4 of the slice, on the final netlists | r31 |
+| RTL coverage | 90% lines and branches | top 98.7% / 98.8%, slice 100% / 100% | r34 |
+| mutants | 85% all, 70% control | top 90% / 90%, slice 93.3% / 85%; the three reset mutants of the sample path bounded by proofs, the slice's other survivors answered by proofs | r20, r32, r34 |
+| scan shift, every chain | every bit through | 21 chains of the top and 4 of the slice, on the final netlists | r34 |
 
 Timing figures are sign-off's, with extracted parasitics, 5% OCV and, at
 the top, the slice's routed views. Power comes from the sustained workload's
@@ -152,13 +150,21 @@ own is needed beyond sign-off's.
   changes of r25: chains stitched behind one clock gate as long as they
   can be, balanced reset trees at both levels before the clock tree, SRAM
   pins far from their drivers buffered at the tree stage, and hold
-  repaired with 0.1 ns of margin at global route. The routed top of r31
-  starts with 45 violations (r29: 35), and the ECO clears them in two
-  rounds (9 min 46 s in all). Its worst setup miss, -0.199 ns, is again in
-  the cone of the cluster merge that global route had estimated better
-  than the extracted wires gave (r29: -0.669 ns). The ECO keeps no round
-  that breaks the router's or the antenna rules (`make
-  eco-gate-selftest`).
+  repaired with 0.1 ns of margin at global route. The routed top of r34
+  starts with 15 violations (r31: 45), none of them setup, and the ECO
+  clears them in two rounds (4 min 51 s in all). The cluster merge's cone,
+  which started r29's and r31's ECOs with setup misses, met timing from
+  the route stage on this time, so whether it stays met depends on the
+  placement. The ECO keeps no round that breaks the router's or the
+  antenna rules (`make eco-gate-selftest`). No ECO script or patch became
+  unused with r34's layout.
+- The read order check of the window controller (`make formal`) is
+  bounded to 60 cycles from the core reset. Within that bound it covers
+  every accept, strobe and LATENCY pattern, but k-induction with smtbmc and
+  abc pdr did not decide, so it is not a proof for later cycles. The
+  argument that no window is read before its rows are written, and none
+  after they are overwritten unless flagged, is given in the plan (section
+  Window reads), and the bench's held-read cases check it at L = 1 to 3.
 - The top's sign-off runs the kit's main DRC deck only, as signoff does at
   a release over 10,000 cells, while the slice's sign-off runs the extra
   rules too. `make drc-extra` runs the top's configuration with them
@@ -169,7 +175,7 @@ own is needed beyond sign-off's.
   pad on a 0.90 um2 Metal3 wire. The command should not run beside a
   sign-off, because at six jobs beside the slice's, four parts took 35 GB
   within six minutes and the kernel ended one of them.
-- Three reset mutants of the sample path survive the bench (r31): the
+- Three reset mutants of the sample path survive the bench (r31, r34): the
   slice's mutant 3 (`write_delay`'s `oldest` without reset) and the top's
   mutants 19 (`newer` in slice 1) and 24 (`sample_capture`'s `sample` in
   slice 3). Each changes only what a core reset leaves in buffer rows 509
@@ -184,8 +190,9 @@ own is needed beyond sign-off's.
   functional mode (r20), in two proofs whose joining step is argued in the
   proof file rather than checked by a tool.
 - The integration notes quote the clock latencies and view figures of run
-  r19's hand-off. Release 1.2's views were written from r31 by the same
-  recipe, and their figures have not been read into the notes.
+  r19's hand-off. The views of releases 1.2 and 1.3 were written from r31
+  and r34 by the same recipe, and their figures have not been read into
+  the notes.
 - The hand-off SDC files set no propagated clocks. The integration notes
   tell the chip to time the block with propagated clocks, and the timing
   views are written with them, but the SDC itself does not say so.
