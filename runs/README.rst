@@ -41,7 +41,7 @@ r30  extra DRC rules on r29 (make drc-extra)  DRC                    .       .  
 r31  release 1.2: three RTL mends, one tree   release and hand-off   +0.222  0       +0.067 / +0.014 flat    0         0    both levels SIGNOFF PASS, every own check passes; slice equal to r29's; top ECO round 0 45; top setup +0.363
 r32  reset mutants of the sample path         RTL                    .       .       .                       .         .    top mutants 19 and 24 bounded like mutant 3; each changes one write per core reset
 r33  extra DRC rules on r31 (make drc-extra)  DRC                    .       .       .                       .         0    862 rules on the top's GDS, 0 violations in 35 min at four jobs (one marker inside slice 1, left out as a black box)
-r34  release 1.3: reads held until written    release and hand-off   +0.222  0       +0.073 / +0.014 flat    0         0    both levels SIGNOFF PASS, every own check passes; top laid out again, ECO round 0 15; top setup +0.244
+r34  release 1.3: reads held until written    release and hand-off   +0.222  0       +0.073 / +0.014 flat    0         0    both levels SIGNOFF PASS, every own check passes; top laid out again, ECO round 0 15; top setup +0.244; top's extra DRC rules 0
 ===  =======================================  =====================  ======  ======  ======================  ========  ===  =================================================================
 
 Overflow is that of global routing and DRC that of detailed routing; a

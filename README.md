@@ -51,7 +51,7 @@ release 1.3 used.
 | router violations, antennas | none | 0 and 0 at both levels | r34 |
 | static IR drop | 3% (2% top, 1% slice) | top 0.174%, slice 0.066%, sum 0.187% | r34 |
 | TM2.bR spacing | 5 um beside wide TopMetal2 | 0 places below 5 um (closest 5.97 um) | r34 |
-| DRC, LVS | clean | 0 and match at both levels (the top's with the kit's main deck); the kit's extra rules 0 at the slice (r34) and on release 1.2's top (r33), not run on r34's top | r34, r33 |
+| DRC, LVS | clean | 0 and match at both levels; the kit's extra rules 0 at both levels (the top's in a run of their own) | r34 |
 | slice cells | about 18,000 (36,000 planned, at most 54,000) | 25,507 synthesized, 23,770 in the final netlist without buffers and ties | r29, r34 |
 | top's own cells | about 13,000 (26,000 planned, at most 39,000) | 5,429 synthesized, 5,046 in the final netlist without buffers and ties | r34 |
 | power, sustained workload | . | slice 30.4 mW, block 133.6 mW (typical corner) | r34 |
@@ -168,13 +168,15 @@ own is needed beyond sign-off's.
 - The top's sign-off runs the kit's main DRC deck only, as signoff does at
   a release over 10,000 cells, while the slice's sign-off runs the extra
   rules too. `make drc-extra` runs the top's configuration with them
-  switched on. On release 1.2's top (r33) it ran 862 rules with no
-  violation, in 35 min at four jobs. One of its six parts printed a
-  Metal3 minimum-area marker 2 um inside slice 1, which the tool leaves
-  out as inside a black box. In the slice's own GDS that shape is a via
-  pad on a 0.90 um2 Metal3 wire. The command should not run beside a
-  sign-off, because at six jobs beside the slice's, four parts took 35 GB
-  within six minutes and the kernel ended one of them.
+  switched on. On release 1.3's top (r34) it ran 862 rules with no
+  violation, in 44 min at four jobs, beside the CI check for part of that
+  time. On release 1.2's top (r33) one part had printed a Metal3
+  minimum-area marker inside slice 1, which the tool leaves out as inside
+  a black box, and which is a via pad on a 0.90 um2 Metal3 wire in the
+  slice's own GDS. On r34's top that rule printed no marker. The command
+  should not run beside a sign-off, because at six jobs beside the slice's,
+  four parts took 35 GB within six minutes and the kernel ended one of
+  them.
 - Three reset mutants of the sample path survive the bench (r31, r34): the
   slice's mutant 3 (`write_delay`'s `oldest` without reset) and the top's
   mutants 19 (`newer` in slice 1) and 24 (`sample_capture`'s `sample` in
