@@ -154,8 +154,7 @@ own is needed beyond sign-off's.
   starts with 15 violations (r31: 45), none of them setup, and the ECO
   clears them in two rounds (4 min 51 s in all). The cluster merge's cone,
   which started r29's and r31's ECOs with setup misses, met timing from
-  the route stage on this time, so whether it stays met depends on the
-  placement. The ECO keeps no round that breaks the router's or the
+  the route stage on this time. The ECO keeps no round that breaks the router's or the
   antenna rules (`make eco-gate-selftest`). No ECO script or patch became
   unused with r34's layout.
 - The read order check of the window controller (`make formal`) is
