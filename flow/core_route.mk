@@ -7,7 +7,7 @@ $(eval $(call stage,$(CORE)/4_cts.odb,$(CORE)/3_place.odb $(SLICE_LIBS) flow/scr
   THREADS=$(THREADS) SETTINGS=flow/core_settings.tcl IN_DB=$(CORE)/3_place.odb OUT_DB=$(CORE)/4_cts.odb MACROS=$(CORE_MACROS) BLOCK_LIBS="$(BLOCK_LIBS)" \
     SDC=constraints/dbt_core.func.sdc $(OPENROAD) flow/scripts/core_cts.tcl))
 
-$(eval $(call stage,$(CORE)/5_route.odb,$(CORE)/4_cts.odb $(SLICE_LIBS) flow/scripts/core_route.tcl flow/scripts/ready_stem.tcl $(CORE_COMMON) $(CORE_SDC),5_route.log,\
+$(eval $(call stage,$(CORE)/5_route.odb,$(CORE)/4_cts.odb $(SLICE_LIBS) flow/scripts/core_route.tcl flow/scripts/ready_stem.tcl flow/scripts/guard_diodes.tcl $(CORE_COMMON) $(CORE_SDC),5_route.log,\
   mkdir -p $(CORE)/reports && \
   THREADS=$(THREADS) SETTINGS=flow/core_settings.tcl IN_DB=$(CORE)/4_cts.odb OUT_DB=$(CORE)/5_route.odb MACROS=$(CORE_MACROS) BLOCK_LIBS="$(BLOCK_LIBS)" \
     SDC=constraints/dbt_core.func.sdc REPORT_DIR=$(CORE)/reports $(OPENROAD) flow/scripts/core_route.tcl))
@@ -15,7 +15,7 @@ $(eval $(call stage,$(CORE)/5_route.odb,$(CORE)/4_cts.odb $(SLICE_LIBS) flow/scr
 # Repairs on the routed wires, in rounds that stop when a round removes
 # no violation (flow/scripts/eco.sh). The typical corner is judged too.
 CORE_ECO_LIBS := $(BLOCK_LIBS) typ $(SLICE_VIEW_DIR)/dbt_slice_typ.lib
-$(eval $(call stage,$(CORE)/6_eco.odb,$(CORE)/5_route.odb $(SLICE_LIBS) $(SLICE_VIEW_DIR)/dbt_slice_typ.lib flow/scripts/eco.sh flow/scripts/eco.tcl $(CORE_COMMON) $(CORE_SDC),6_eco.log,\
+$(eval $(call stage,$(CORE)/6_eco.odb,$(CORE)/5_route.odb $(SLICE_LIBS) $(SLICE_VIEW_DIR)/dbt_slice_typ.lib flow/scripts/eco.sh flow/scripts/eco.tcl flow/scripts/guard_diodes.tcl $(CORE_COMMON) $(CORE_SDC),6_eco.log,\
   rm -rf $(CORE)/eco && mkdir -p $(CORE)/reports && \
   THREADS=$(THREADS) SETTINGS=flow/core_settings.tcl IN_DB=$(CORE)/5_route.odb OUT_DB=$(CORE)/6_eco.odb WORK=$(CORE)/eco \
     MAX_ROUNDS=3 MACROS=$(CORE_MACROS) BLOCK_LIBS="$(CORE_ECO_LIBS)" SDC=constraints/dbt_core.func.sdc REPORT_DIR=$(CORE)/reports \

@@ -8,14 +8,14 @@ $(eval $(call stage,$(SLICE)/4_cts.odb,$(SLICE)/3_place.odb flow/scripts/slice_c
   THREADS=$(THREADS) SETTINGS=flow/slice_settings.tcl IN_DB=$(SLICE)/3_place.odb OUT_DB=$(SLICE)/4_cts.odb MACROS=$(SLICE_MACROS) \
     SDC=constraints/dbt_slice.func.sdc $(OPENROAD) flow/scripts/slice_cts.tcl))
 
-$(eval $(call stage,$(SLICE)/5_route.odb,$(SLICE)/4_cts.odb flow/scripts/slice_route.tcl $(SLICE_COMMON) $(SLICE_SDC),5_route.log,\
+$(eval $(call stage,$(SLICE)/5_route.odb,$(SLICE)/4_cts.odb flow/scripts/slice_route.tcl flow/scripts/guard_diodes.tcl $(SLICE_COMMON) $(SLICE_SDC),5_route.log,\
   mkdir -p $(SLICE)/reports && \
   THREADS=$(THREADS) SETTINGS=flow/slice_settings.tcl IN_DB=$(SLICE)/4_cts.odb OUT_DB=$(SLICE)/5_route.odb MACROS=$(SLICE_MACROS) \
     SDC=constraints/dbt_slice.func.sdc REPORT_DIR=$(SLICE)/reports $(OPENROAD) flow/scripts/slice_route.tcl))
 
 # Repairs on the routed wires, in rounds that stop when a round removes
 # no violation (flow/scripts/eco.sh).
-$(eval $(call stage,$(SLICE)/6_eco.odb,$(SLICE)/5_route.odb flow/scripts/eco.sh flow/scripts/eco.tcl $(SLICE_COMMON) $(SLICE_SDC),6_eco.log,\
+$(eval $(call stage,$(SLICE)/6_eco.odb,$(SLICE)/5_route.odb flow/scripts/eco.sh flow/scripts/eco.tcl flow/scripts/guard_diodes.tcl $(SLICE_COMMON) $(SLICE_SDC),6_eco.log,\
   rm -rf $(SLICE)/eco && mkdir -p $(SLICE)/reports && \
   THREADS=$(THREADS) SETTINGS=flow/slice_settings.tcl IN_DB=$(SLICE)/5_route.odb OUT_DB=$(SLICE)/6_eco.odb WORK=$(SLICE)/eco \
     MAX_ROUNDS=3 MACROS=$(SLICE_MACROS) SDC=constraints/dbt_slice.func.sdc REPORT_DIR=$(SLICE)/reports flow/scripts/eco.sh))

@@ -106,6 +106,17 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
+# Diodes beside the gates on input ports and beside the SRAM inputs, once
+# the repairs have settled which gates those are. The chip's wire to the
+# block's ports is as unseen here as the top's wire is in the slice.
+source flow/scripts/guard_diodes.tcl
+global_route -start_incremental
+puts "[guard_diodes $::env(MACROS) guard_diode] diodes at ports and SRAM inputs"
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_diodes.rpt
+check_placement -verbose
+
 # Antennas before detailed routing
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose

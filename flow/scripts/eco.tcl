@@ -427,6 +427,11 @@ foreach name [misses min 0] {
 }
 puts "$index hold cells added by hand"
 
+# A new cell on an input port's net or at an SRAM pin gets its diode, as at
+# the route stage.
+source flow/scripts/guard_diodes.tcl
+puts "[guard_diodes $::env(MACROS) guard_diode_eco_$::env(ROUND)] diodes added at ports and SRAM inputs"
+
 # Only new and resized cells move in legalisation: a neighbour that moves
 # takes its nets into the router again, and in run r08 three long nets
 # came back with about 0.47 pF of detour that way. Buffers placed by hand

@@ -61,6 +61,16 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
+# Diodes beside the gates on input ports and beside the SRAM inputs, once
+# the repairs have settled which gates those are
+source flow/scripts/guard_diodes.tcl
+global_route -start_incremental
+puts "[guard_diodes $::env(MACROS) guard_diode] diodes at ports and SRAM inputs"
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_diodes.rpt
+check_placement -verbose
+
 # Antennas before detailed routing
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose
