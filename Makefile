@@ -232,7 +232,7 @@ include flow/core_route.mk
 include flow/slice_route.mk
 
 # Own sign-off checks: flat timing, budget record, utilisation and channels,
-# TM2.bR spacing and the IR sum
+# TM2.bR spacing, the IR sum and antennas on the top's GDS
 -include flow/signoff_checks.mk
 
 # Whole sign-off
@@ -242,11 +242,12 @@ include flow/slice_route.mk
 # earlier one fails, and the target fails unless every level says SIGNOFF
 # PASS and every own check passes. The slice's sign-off runs beside the
 # top's build, and the top's starts once the slice's has ended, so that the
-# two runs never write runs/signoff.csv at once. Each run records its
-# figures there (--record), which the record check of later runs and of
-# the release bars compares with. The release bars (make release) run
-# after a whole make signoff, in folders of their own, since signoff does
-# not record and apply the release bars in one run.
+# two runs never write runs/signoff.csv at once. The antenna check of the
+# top's GDS runs beside the top's sign-off, since it takes about as long.
+# Each run records its figures there (--record), which the record check of
+# later runs and of the release bars compares with. The release bars (make
+# release) run after a whole make signoff, in folders of their own, since
+# signoff does not record and apply the release bars in one run.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_THREADS ?= 4
 SIGNOFF_FLAGS ?= --record
@@ -267,12 +268,14 @@ signoff:
 	( $(call TIMED,signoff dbt_slice,$(call LEVEL_SIGNOFF,dbt_slice)) ) & slice_run=$$!; \
 	$(MAKE) gds-core || status=1; \
 	$(MAKE) power-sources || status=1; \
+	( $(call TIMED,antenna-gds,$(MAKE) antenna-gds) ) & antenna_run=$$!; \
 	wait $$slice_run || status=1; \
 	( $(call TIMED,signoff dbt_core,$(call LEVEL_SIGNOFF,dbt_core)) ) || status=1; \
+	wait $$antenna_run || status=1; \
 	( $(call TIMED,scan-sim,$(MAKE) scan-sim SCAN_SLICE_DB=$(SLICE)/6_final.odb SCAN_CORE_DB=$(CORE)/6_final.odb) ) || status=1; \
 	( $(call TIMED,reset-sim,$(MAKE) reset-sim) ) || status=1; \
 	( $(call TIMED,mutant-proofs,$(MAKE) mutant-proofs) ) || status=1; \
-	( $(call TIMED,own-checks,$(MAKE) own-checks SLICE_SIGNOFF_OUT=$(SIGNOFF_OUT)/dbt_slice CORE_SIGNOFF_OUT=$(SIGNOFF_OUT)/dbt_core) ) || status=1; \
+	( $(call TIMED,own-checks,$(MAKE) own-checks OWN_CHECK_NAMES="$(filter-out antenna-gds,$(OWN_CHECK_NAMES))" SLICE_SIGNOFF_OUT=$(SIGNOFF_OUT)/dbt_slice CORE_SIGNOFF_OUT=$(SIGNOFF_OUT)/dbt_core) ) || status=1; \
 	$(MAKE) run-record; \
 	if [ $$status -eq 0 ]; then echo "PASS signoff"; else echo "FAIL signoff"; fi; \
 	exit $$status

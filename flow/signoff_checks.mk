@@ -7,17 +7,21 @@ CORE_SIGNOFF_OUT ?= build/signoff/dbt_core
 UTIL_SLICE_DB ?= $(SLICE)/6_final.odb
 UTIL_CORE_DB ?= $(CORE)/6_final.odb
 TM2_GDS ?= $(CORE)/6_final.gds
+ANTENNA_GDS ?= $(CORE)/6_final.gds
+ANTENNA_THREADS ?= 4
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 OWN_CHECKS := flow/signoff_checks
 SELFTEST := $(CHECKS)/selftest
 
 .PHONY: own-checks flat-timing flat-timing-selftest budget-record budget-record-selftest util-channels \
-  util-channels-selftest tm2-spacing tm2-spacing-selftest ir-sum ir-sum-selftest
+  util-channels-selftest tm2-spacing tm2-spacing-selftest ir-sum ir-sum-selftest antenna-gds antenna-gds-selftest
 
-# Every check runs even when an earlier one fails.
+# Every check runs even when an earlier one fails. make signoff runs
+# antenna-gds on its own, beside the top's sign-off.
+OWN_CHECK_NAMES ?= flat-timing budget-record util-channels tm2-spacing ir-sum antenna-gds
 own-checks:
 	@status=0; \
-	for check in flat-timing budget-record util-channels tm2-spacing ir-sum; do \
+	for check in $(OWN_CHECK_NAMES); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -100,3 +104,30 @@ ir-sum-selftest:
 	python3 $(OWN_CHECKS)/write_ir_case.py $(SELFTEST)/ir
 	! python3 $(OWN_CHECKS)/ir_sum.py --core $(SELFTEST)/ir/core --slice $(SELFTEST)/ir/slice | tee $(SELFTEST)/ir/check.out
 	grep -q "^FAIL ir-sum .*VDD 3.200%" $(SELFTEST)/ir/check.out
+
+# Antenna ratios on the top's final GDS, with the slices and SRAMs inside
+
+# The kit's deck in its strict form, on the whole GDS. signoff's antenna
+# check reads the slice and the SRAMs only through their LEFs.
+ANTENNA_RUN = $(OWN_CHECKS)/strict_antenna_deck.sh $(1)/strict.drc && \
+  { klayout -b -r $(1)/strict.drc -rd input=$(2) -rd topcell=$(3) -rd report=$(abspath $(1))/antennas.lyrdb -rd threads=$(ANTENNA_THREADS) \
+    > $(1)/klayout.log 2>&1 || { echo "FAIL antenna-gds $(3) can't run: klayout stopped, see $(1)/klayout.log"; exit 1; }; }
+
+antenna-gds:
+	@rm -rf $(CHECKS)/antenna && mkdir -p $(CHECKS)/antenna
+	@$(call ANTENNA_RUN,$(CHECKS)/antenna,$(ANTENNA_GDS),dbt_core)
+	openroad -python -exit $(OWN_CHECKS)/antenna_gds.py --report $(CHECKS)/antenna/antennas.lyrdb --label dbt_core \
+	  --db $(CORE)/6_final.odb --block dbt_slice=$(SLICE)/6_final.odb --list $(CHECKS)/antenna/gates.txt \
+	  | tee $(CHECKS)/antenna-gds.out
+
+# Of three inverters on long Metal2 lines, the bare one and the one whose
+# diode joins only over Metal3 must fail, and the one whose diode joins on
+# Metal1 must pass.
+antenna-gds-selftest:
+	@rm -rf $(SELFTEST)/antenna && mkdir -p $(SELFTEST)/antenna
+	$(KLAYOUT_PYTHON) $(OWN_CHECKS)/draw_antenna_case.py $(SELFTEST)/antenna/case.gds
+	@$(call ANTENNA_RUN,$(SELFTEST)/antenna,$(SELFTEST)/antenna/case.gds,antenna_case)
+	! openroad -python -exit $(OWN_CHECKS)/antenna_gds.py --report $(SELFTEST)/antenna/antennas.lyrdb --label antenna_case \
+	  --list $(SELFTEST)/antenna/gates.txt | tee $(SELFTEST)/antenna/check.out
+	grep -q "^FAIL antenna-gds antenna_case 4 gates of 4 cells with markers, worst metal ratio 414" $(SELFTEST)/antenna/check.out
+	test "$$(grep -c ' at (0.72, 1[0-9]\.' $(SELFTEST)/antenna/gates.txt)" -eq 0
