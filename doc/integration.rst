@@ -147,7 +147,9 @@ meet the edges. The slice abstract leaves TopMetal1 out of its obstruction
 so that the top's grid can drop vias onto it. We keep it in here, because the
 chip has no layer above TopMetal2 to reach the block's grid from. The
 obstruction does not carry the wide-metal spacing of TM2.bR, and the LEF
-has no antenna figures, since ``write_abstract_lef`` writes none.
+has no antenna figures, since ``write_abstract_lef`` writes none. Every
+gate on an input port's net has an antenna diode placed beside it, so the
+chip's wire to an input pin meets a diode at each gate that it reaches.
 
 Timing views
 ~~~~~~~~~~~~

@@ -502,6 +502,44 @@ layout). The supply is fed from the periphery along the south edge, and
 those feed points are the IR sources. The static drop limit of 3% is shared
 as 2% for the top and 1% for the slice, because the two levels' drops add.
 
+Antenna protection
+------------------
+
+The kit limits the metal joined to a gate, summed over the layers up to
+the one being etched, to 200 times the gate's area, unless a diode or a
+driver joins the same metal. Such a diode counts only from the layer whose
+metal joins it, because the layers above do not exist yet while a lower
+one is etched. ``check_antennas`` and ``repair_antennas`` know a macro only
+by its LEF. The slice abstract carries no antenna figures, so at the top
+they see neither the gates behind a slice input nor the slice's wire to
+them, and inside the slice they see nothing of the top's wire. An SRAM's
+own wire behind an input pin already takes up to 41% of the limit
+(``ANTENNAMAXAREACAR`` in its LEF). The nets that these blind spots touch
+get an ``sg13g2_antennanp`` placed beside the gate before detailed routing:
+
+- At both levels, one beside each gate on an input port's net, and one
+  beside each SRAM input pin, where pins of one net within 10 um share it.
+  The step runs after the route stage's repairs. In each ECO round it runs
+  again, and a net gets a new diode only if it has fewer than it needs, so
+  a new net into an SRAM pin is protected and a buffer that takes a gate's
+  place is not counted twice.
+- At the top, also one beside each slice input that a top cell drives and
+  one beside each top gate that a slice output drives.
+
+``repair_antennas`` then repairs what its own check finds, before and
+after detailed routing. Each diode adds about 1.1 fF to its net. The legaliser puts a diode on the
+nearest free site, which beside a crowded SRAM edge can be several rows
+away.
+
+The kit's antenna deck counts a diode or a driver from the net's final
+connection, so it passes a gate whose diode joins only over a higher
+metal. ``make antenna-gds`` runs the deck in a strict form, in which a
+diode or driver counts only from the layer that joins it, on the top's
+final GDS with the slices and the SRAMs inside. It fails on any gate over
+220 and lists those from 200 to 220, since the sign-off command's notes on
+closing (section ihp-sg13g2) let a ratio of up to 220 stand in this form of
+the deck.
+
 Margins
 -------
 
