@@ -42,6 +42,8 @@ r31  release 1.2: three RTL mends, one tree   release and hand-off   +0.222  0  
 r32  reset mutants of the sample path         RTL                    .       .       .                       .         .    top mutants 19 and 24 bounded like mutant 3; each changes one write per core reset
 r33  extra DRC rules on r31 (make drc-extra)  DRC                    .       .       .                       .         0    862 rules on the top's GDS, 0 violations in 35 min at four jobs (one marker inside slice 1, left out as a black box)
 r34  release 1.3: reads held until written    release and hand-off   +0.222  0       +0.073 / +0.014 flat    0         0    both levels SIGNOFF PASS, every own check passes; top laid out again, ECO round 0 15; top setup +0.244; top's extra DRC rules 0
+r35  strict antenna deck on a rebuild of r34  GDS, antenna check     +0.222  0       +0.073 / +0.014 flat    0         0    r34's databases and GDS byte for byte; the kit's antenna deck in strict form marks 11 cells, 10 behind slice inputs, worst 1926 against 200
+r36  release 1.4: antenna diodes              release and hand-off   +0.247  0       +0.124 / +0.031 flat    0         0    both levels SIGNOFF PASS, every own check passes; 1,164 diodes in the slice and 1,391 at the top; strict antenna deck no marker; utilisation 52.83%
 ===  =======================================  =====================  ======  ======  ======================  ========  ===  =================================================================
 
 Overflow is that of global routing and DRC that of detailed routing; a

@@ -13,55 +13,56 @@ SRAMs.
 
 ![routed top](runs/images/dbt_core_routed.png)
 
-*The routed block (run r34), 8908.8 x 1502.04 um: the port strip along the
+*The routed block (run r36), 8908.8 x 1502.04 um: the port strip along the
 north edge, the four slices with their SRAM rows, and the band with the
 event-buffer SRAMs under the two branch points of the clock tree.*
 
-**Status: signed off.** Release 1.3 is commit `8b888ce`, which run r34
-signed off. There, `make signoff THREADS=8` gave SIGNOFF PASS at
-`dbt_slice` and `dbt_core`, every one of our own checks passed, and `make
-release` and `make handoff` followed in the same tree. The top was laid out
-again from synthesis for one mend of its window controller: a read of a row
-whose crossing has not been written yet now waits for that write, so that a
-strobe out of phase at LATENCY 1 to 3 can no longer make a window read a row
-512 crossings older. The slice's inputs did not change, so the slice of
-release 1.3 is that of releases 1.1 and 1.2 (run r29). The figures in the
-table below are r34's. Releases 1.2 (commit `5ec1c64`, run r31), 1.1
-(commit `bffc7e9`, run r29) and 1.0 (commit `2e02184`, run r19) were signed
-off the same way. Commits after the release change only records and
-documents, which the sign-off command does not read.
+**Status: signed off.** Release 1.4 is commit `5f00b65`, whose layout run
+r36 built and signed off. There, `make signoff THREADS=8` (at `c834bce`,
+which differs only in `runs/signoff.csv` and `signoff/pending`) gave
+SIGNOFF PASS at `dbt_slice` and `dbt_core`, every one of our own checks
+passed, and `make release` and `make handoff` followed in the same tree.
+Each level has an antenna diode beside each gate on an input port's net
+and beside each SRAM input, where sign-off's antenna check cannot see
+behind a LEF (the plan, section Antenna protection), and the kit's antenna
+deck in strict form (`make antenna-gds`) marks nothing on the top's GDS.
+The figures in the table below are r36's. Releases 1.3 (commit `8b888ce`, run
+r34), 1.2 (commit `5ec1c64`, run r31), 1.1 (commit `bffc7e9`, run r29) and
+1.0 (commit `2e02184`, run r19) were signed off the same way. Commits after
+the release change only records and documents, which the sign-off command
+does not read.
 
-The last change to `rtl/` is commit `eac00d5`, which the top's layout of
-release 1.3 used.
+The last change to `rtl/` is commit `eac00d5` (release 1.3).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, slice | 8.32 ns, setup met | WNS +0.222 ns | r29, r34 |
-| core clock, slow corner, top | 8.32 ns, setup met | WNS +0.244 ns | r34 |
-| hold, slice, slow / typical / fast | met | +0.148 / +0.062 / +0.014 ns, both modes | r29, r34 |
-| hold and removal, top, slow / typical / fast | met | +0.073 / +0.049 / +0.034 ns, both modes | r34 |
-| flat timing, both levels, both corners and modes | no violation | setup +0.244 ns, hold +0.014 ns; six edge-strip paths, hold at least 0.528 ns | r34 |
-| budget record | no negative flat slack | none negative, worst 0.096 ns (samples, fast hold) | r34 |
-| slice utilisation | 53% | 52.58% (cells 0.757 mm2 and SRAMs 0.600 mm2 over a 2.582 mm2 core) | r29, r34 |
-| plain channels between slices | at most 30 um | 20.00 um (three channels) | r34 |
-| outline | slice at most 2.62 mm2, block at most 13.4 mm2 | 2207.2 x 1179.36 um (2.603 mm2), 8908.8 x 1502.04 um (13.381 mm2, 5.93:1) | r34 |
-| global route overflow | none | 0 at both levels | r34 |
-| router violations, antennas | none | 0 and 0 at both levels | r34 |
-| static IR drop | 3% (2% top, 1% slice) | top 0.174%, slice 0.066%, sum 0.187% | r34 |
-| TM2.bR spacing | 5 um beside wide TopMetal2 | 0 places below 5 um (closest 5.97 um) | r34 |
+| core clock, slow corner, slice | 8.32 ns, setup met | WNS +0.247 ns | r36 |
+| core clock, slow corner, top | 8.32 ns, setup met | WNS +0.651 ns | r36 |
+| hold, slice, slow / typical / fast | met | +0.220 / +0.096 / +0.031 ns, both modes | r36 |
+| hold and removal, top, slow / typical / fast | met | +0.124 / +0.078 / +0.041 ns, both modes | r36 |
+| flat timing, both levels, both corners and modes | no violation | setup +0.481 ns, hold +0.031 ns; six edge-strip paths, hold at least 0.525 ns | r36 |
+| budget record | no negative flat slack | none negative, worst 0.104 ns (samples, fast hold) | r36 |
+| slice utilisation | 53% | 52.83% (cells 0.763 mm2 and SRAMs 0.600 mm2 over a 2.582 mm2 core) | r36 |
+| plain channels between slices | at most 30 um | 20.00 um (three channels) | r36 |
+| outline | slice at most 2.62 mm2, block at most 13.4 mm2 | 2207.2 x 1179.36 um (2.603 mm2), 8908.8 x 1502.04 um (13.381 mm2, 5.93:1) | r36 |
+| global route overflow | none | 0 at both levels | r36 |
+| router violations, antennas (sign-off's check) | none | 0 and 0 at both levels | r36 |
+| antennas on the top's GDS, the kit's deck in strict form | ratio 200 (up to 220 stands) | no marker, slices and SRAMs inside | r36 |
+| static IR drop | 3% (2% top, 1% slice) | top 0.171%, slice 0.066%, sum 0.187% | r36 |
+| TM2.bR spacing | 5 um beside wide TopMetal2 | 0 places below 5 um (closest 5.97 um) | r36 |
 | DRC, LVS | clean | 0 and match at both levels; the kit's extra rules 0 at both levels (the top's in a run of their own) | r34 |
-| slice cells | about 18,000 (36,000 planned, at most 54,000) | 25,507 synthesized, 23,770 in the final netlist without buffers and ties | r29, r34 |
-| top's own cells | about 13,000 (26,000 planned, at most 39,000) | 5,429 synthesized, 5,046 in the final netlist without buffers and ties | r34 |
-| power, sustained workload | . | slice 30.4 mW, block 133.6 mW (typical corner) | r34 |
-| trigger throughput | 96/LANES cycles per trigger | 23.95 cycles at LANES = 4 (95.8 of 96) | r34 |
-| sustained workload at 510 crossings | no accept lost | dropped_triggers 0 | r04, r34 |
+| slice cells | about 18,000 (36,000 planned, at most 54,000) | 25,507 synthesized, 23,770 in the final netlist without buffers, ties and diodes | r36 |
+| top's own cells | about 13,000 (26,000 planned, at most 39,000) | 5,429 synthesized, 5,046 in the final netlist without buffers, ties and diodes | r36 |
+| power, sustained workload | . | slice 30.4 mW, block 133.6 mW (typical corner) | r36 |
+| trigger throughput | 96/LANES cycles per trigger | 23.95 cycles at LANES = 4 (95.8 of 96) | r36 |
+| sustained workload at 510 crossings | no accept lost | dropped_triggers 0 | r04, r36 |
 | largest trigger latency | 12.7 us (509 crossings) | 510 crossings (12.72 us) | r04 |
 | read launch, empty trigger FIFO | at most 5 cycles | 3 or 4 cycles (test=latency) | r04 |
-| RTL coverage | 90% lines and branches | top 98.7% / 98.8%, slice 100% / 100% | r34 |
-| mutants | 85% all, 70% control | top 90% / 90%, slice 93.3% / 85%; the three reset mutants of the sample path bounded by proofs, the slice's other survivors answered by proofs | r20, r32, r34 |
-| scan shift, every chain | every bit through | 21 chains of the top and 4 of the slice, on the final netlists | r34 |
+| RTL coverage | 90% lines and branches | top 98.7% / 98.8%, slice 100% / 100% | r36 |
+| mutants | 85% all, 70% control | top 90% / 90%, slice 93.3% / 85%; the three reset mutants of the sample path bounded by proofs, the slice's other survivors answered by proofs | r20, r32, r36 |
+| scan shift, every chain | every bit through | 21 chains of the top and 4 of the slice, on the final netlists | r36 |
 
 Timing figures are sign-off's, with extracted parasitics, 5% OCV and, at
 the top, the slice's routed views. Power comes from the sustained workload's
@@ -97,8 +98,9 @@ the top's with two jobs, since its DRC deck runs its parts side by side),
 then the scan-shift simulation on the final netlists, the four-state reset simulation, the equivalence proofs of the
 slice's surviving mutants and our own checks (`make own-checks`): flat
 timing across both levels, the budget record, the slice's utilisation and
-the channel widths, TopMetal2 spacing (TM2.bR) on the top's GDS, and the
-sum of both levels' IR drop. It fails unless each level says SIGNOFF PASS
+the channel widths, TopMetal2 spacing (TM2.bR) on the top's GDS, the
+sum of both levels' IR drop, and the kit's antenna deck in strict form on
+the top's GDS (`make antenna-gds`, beside the top's sign-off). It fails unless each level says SIGNOFF PASS
 and every own check passes. `make release` then runs `signoff run
 --release` at both levels on the same databases, in `build/release`, since
 signoff does not record and apply the release bars in one run. `make
@@ -111,7 +113,7 @@ Other targets, by stage: `synth-slice`, `place-slice`, `cts-slice`,
 `gds-core`, `power-sources`, `images`, and the checks `check-floorplan`,
 `early`, `formal`, `mutant-proofs`, `scan-sim`, `reset-sim`,
 `flat-timing`, `budget-record`, `util-channels`, `tm2-spacing`, `ir-sum`,
-and `drc-extra` (the kit's extra DRC rules on the top's GDS). `make
+`antenna-gds` and `drc-extra` (the kit's extra DRC rules on the top's GDS). `make
 run-record` writes the commit, each stage's wall time and the checksums of
 every database, GDS and view into `build/run_record.txt`; `make signoff`
 ends with it.
@@ -144,19 +146,29 @@ own is needed beyond sign-off's.
 
 ## Open items
 
-`signoff/pending` is empty. What is left, in short:
+`signoff/pending` holds one row, for sign-off's antenna check, whose reason
+starts with 'tool:'. What is left, in short:
 
-- The routed slice starts its ECO clean (r27, r29, r31), after the flow
-  changes of r25: chains stitched behind one clock gate as long as they
+- Sign-off's antenna check runs `check_antennas` on each level's database,
+  which knows the slice and the SRAMs only by their LEFs. At the top it
+  notes of itself that the slice's inputs are not checked, for want of
+  gate areas in the LEF, and it passes. `make antenna-gds` stands in: it
+  runs the kit's KLayout antenna deck, with a diode or driver counted only
+  from the layer that joins it, on the top's final GDS with the slices and
+  the SRAMs inside, and names each marked gate from the databases. It is
+  part of `make signoff` and found no marker on r36's layout. It fails on a
+  ratio over 220 and lists those from 200 to 220, which the sign-off
+  command's notes on closing let stand in this form of the deck.
+- The routed slice started its ECO clean in r27, r29 and r31, after the
+  flow changes of r25: chains stitched behind one clock gate as long as they
   can be, balanced reset trees at both levels before the clock tree, SRAM
   pins far from their drivers buffered at the tree stage, and hold
-  repaired with 0.1 ns of margin at global route. The routed top of r34
-  starts with 15 violations (r31: 45), none of them setup, and the ECO
-  clears them in two rounds (4 min 51 s in all). The cluster merge's cone,
-  which started r29's and r31's ECOs with setup misses, met timing from
-  the route stage on this time. The ECO keeps no round that breaks the router's or the
-  antenna rules (`make eco-gate-selftest`). No ECO script or patch became
-  unused with r34's layout.
+  repaired with 0.1 ns of margin at global route. In r36 the routed slice
+  started its ECO with three capacitance violations, and the top with 20
+  (slew and capacitance, none of them timing), and one round cleared each.
+  The ECO keeps no round that breaks the router's or the antenna rules
+  (`make eco-gate-selftest`). No ECO script or patch became unused with
+  r36's layout.
 - The read order check of the window controller (`make formal`) is
   bounded to 60 cycles from the core reset. Within that bound it covers
   every accept, strobe and LATENCY pattern, but k-induction with smtbmc and
@@ -176,7 +188,7 @@ own is needed beyond sign-off's.
   should not run beside a sign-off, because at six jobs beside the slice's,
   four parts took 35 GB within six minutes and the kernel ended one of
   them.
-- Three reset mutants of the sample path survive the bench (r31, r34): the
+- Three reset mutants of the sample path survive the bench (r31, r34, r36): the
   slice's mutant 3 (`write_delay`'s `oldest` without reset) and the top's
   mutants 19 (`newer` in slice 1) and 24 (`sample_capture`'s `sample` in
   slice 3). Each changes only what a core reset leaves in buffer rows 509
@@ -191,9 +203,9 @@ own is needed beyond sign-off's.
   functional mode (r20), in two proofs whose joining step is argued in the
   proof file rather than checked by a tool.
 - The integration notes quote the clock latencies and view figures of run
-  r19's hand-off. The views of releases 1.2 and 1.3 were written from r31
-  and r34 by the same recipe, and their figures have not been read into
-  the notes.
+  r19's hand-off. The views of releases 1.2, 1.3 and 1.4 were written
+  from r31, r34 and r36 by the same recipe, and their figures have not
+  been read into the notes.
 - The hand-off SDC files set no propagated clocks. The integration notes
   tell the chip to time the block with propagated clocks, and the timing
   views are written with them, but the SDC itself does not say so.
