@@ -137,6 +137,10 @@ own checks                                4 min 11 s
 Notes
 -----
 
+- After the hand-off, ``make drc-extra DRC_EXTRA_THREADS=4`` ran the kit's
+  extra DRC rules on the top's GDS, alone but for the CI check of
+  ``e3b419d``: ``PASS  drc          3 of 3 items passed, 3535 s``.
+
 - The slice's ECO took 20 minutes for one round of three buffers, since
   the reroute left one antenna violation and its repair cost a second
   detailed route.

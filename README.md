@@ -52,7 +52,7 @@ The last change to `rtl/` is commit `eac00d5` (release 1.3).
 | antennas on the top's GDS, the kit's deck in strict form | ratio 200 (up to 220 stands) | no marker, slices and SRAMs inside | r36 |
 | static IR drop | 3% (2% top, 1% slice) | top 0.171%, slice 0.066%, sum 0.187% | r36 |
 | TM2.bR spacing | 5 um beside wide TopMetal2 | 0 places below 5 um (closest 5.97 um) | r36 |
-| DRC, LVS | clean | 0 and match at both levels; the kit's extra rules 0 at both levels (the top's in a run of their own) | r34 |
+| DRC, LVS | clean | 0 and match at both levels; the kit's extra rules 0 at both levels (the top's in a run of their own, `make drc-extra`) | r36 |
 | slice cells | about 18,000 (36,000 planned, at most 54,000) | 25,507 synthesized, 23,770 in the final netlist without buffers, ties and diodes | r36 |
 | top's own cells | about 13,000 (26,000 planned, at most 39,000) | 5,429 synthesized, 5,046 in the final netlist without buffers, ties and diodes | r36 |
 | power, sustained workload | . | slice 30.4 mW, block 133.6 mW (typical corner) | r36 |
